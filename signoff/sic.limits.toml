@@ -128,3 +128,10 @@ max = 10034
 [[goal]]
 figure = "bench_latency_cycles"
 max = 30166
+
+# Outline, fixed at RTL freeze: the 1.5:1 die of 257.58 x 171.72 um, which the
+# first placement filled to 53% outside the keep-out.
+[[goal]]
+figure = "die_area_um2"
+min = 44231
+max = 44232
