@@ -119,3 +119,22 @@ unit-tests:
 	$(MAKE) -C tests/unit/conv sim
 include tests/sim.mk
 include flow/backend.mk
+
+# Integration notes: port timing by interface and the figure tables. RUN
+# names the run whose build the tables read.
+.PHONY: port-timing integration-tables
+RUN                 ?=
+SIGNOFF_REPORT      ?= $(SIGNOFF)/sic/report.json
+INTEGRATION_FIGURES := doc/integration_figures.rst
+
+$(REPORTS)/port_timing.tsv: $(BUILD)/final.odb scripts/port_timing.tcl $(SDC_FILES) flow/settings/pins.tcl
+	@mkdir -p $(REPORTS)
+	@THREADS=$(THREADS) $(LAYOUT) scripts/port_timing.tcl > $(REPORTS)/port_timing.log 2>&1 || { tail -n 30 $(REPORTS)/port_timing.log; exit 1; }
+	@grep -h "^port_timing:" $(REPORTS)/port_timing.log
+port-timing: $(REPORTS)/port_timing.tsv
+
+integration-tables: scripts/integration_tables.py $(REPORTS)/port_timing.tsv
+	$(if $(RUN),,$(error integration-tables: give the run that made the build, e.g. RUN=r06))
+	python3 scripts/integration_tables.py --run $(RUN) --report $(SIGNOFF_REPORT) --build $(BUILD) \
+		--output $(INTEGRATION_FIGURES)
+

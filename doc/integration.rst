@@ -1,8 +1,251 @@
 Integration notes
 =================
 
-These notes are for the owner of the DFE SoC's top level, which carries
-eight canceller instances, one per receive stream.
+The canceller is one hard block (``sic_top``), and the DFE SoC places
+eight instances of it, one per receive stream. All eight share one layout,
+so everything below holds for each instance. Coordinates are in um from the
+block's lower-left corner, which is also the LEF origin.
+
+The tables of figures come from ``doc/integration_figures.rst``, which
+``make integration-tables RUN=<run>`` writes from a routed build's reports
+and sign-off's ``report.json``. Each table names the run that made it. The
+rest of this page is written by hand from the pin plan, the floorplan
+settings and :doc:`specification`.
+
+Outline and layers
+------------------
+
+The block is 257.58 x 171.72 um, with its core inset by 1.08 um on every
+side. It routes signals on M2 to M7 and carries its supply mesh on M8 and
+M9, which hold no signals. The SoC may therefore route nothing over the
+block on M1 to M9, and the hand-off LEF obstructs all of them over the
+whole outline. Only Pad lies above M9 in this kit, and the SoC's supply
+connections reach the M9 pins from above.
+
+The block keeps a box clear for the chip's process-and-temperature
+monitor:
+
+.. list-table:: Keep-out
+   :header-rows: 1
+
+   * - Box (x, y)
+     - Share of the core
+     - Blocked inside the box
+     - Used by the block inside the box
+   * - 149.20 to 211.84, 89.91 to 131.76
+     - 58% to 82.5% of the width, 52.5% to 77% of the height
+     - cells, macros and every wire and grid shape on M1 to M4
+     - signal wires on M5 to M7, supply straps on M5 to M9
+
+The monitor and any wiring to it inside the box must stay on M1 to M4,
+because the block's own M5 to M9 shapes pass over it. Since every instance
+has the box, the monitor can sit under whichever instance the SoC places
+over it. Note that the hand-off LEF does not yet cut the box out of its M1
+to M4 obstructions, so the SoC's router will see the box as blocked until
+it is cut out there.
+
+Pins
+----
+
+Every signal pin sits on the edge that faces its partner, on M4 on the
+west and east edges and on M5 on the north and south edges. Spans are
+along the edge, from the south-west corner.
+
+.. list-table:: Pin map
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Span (um)
+     - Layer
+     - Clock
+     - Ports
+   * - Transmit DFE (``tx_ref_*``, ``tx_lkg_*``)
+     - west
+     - 113.94 to 153.94, centred at 78% of the edge
+     - M4
+     - clk_core
+     - 142
+   * - Uplink L1 (``ul_*``)
+     - east
+     - 36.52 to 66.52, centred at 30% of the edge
+     - M4
+     - clk_core
+     - 72
+   * - Receive stream (``rx_*``)
+     - south
+     - 129.89 to 135.89, beside the receive FIFO
+     - M5
+     - clk_fe
+     - 39
+   * - Observation stream (``obs_*``)
+     - south
+     - 39.42 to 45.42, beside the observation FIFO
+     - M5
+     - clk_fe
+     - 39
+   * - APB3 and ``irq``
+     - north
+     - 180.91 to 220.91, centred at 78% of the edge
+     - M5
+     - clk_apb
+     - 82
+   * - Clocks, resets and test
+     - north
+     - 82.73 to 102.73, centred at 36% of the edge
+     - M5
+     -
+     - 25
+
+Port timing
+-----------
+
+Every port is registered inside the block. A port's budget counts from the
+mean clock arrival of all registers of its clock (the Mean column under
+Clocks), so the SoC should balance its own tree to reach its launching and
+capturing registers at that time. The external delay is the SoC's share of
+the path, and the block's share is what is left of the period. The tables
+give the block's worst slack against it. They come from the flow's timer
+on the final database at SS and FF with the 5% derates (``make
+port-timing``), whose extraction is not sign-off's, so they can differ from
+sign-off's figures by a few tens of ps.
+
+.. include:: integration_figures.rst
+   :start-after: .. part ports
+   :end-before: .. end ports
+
+.. include:: integration_figures.rst
+   :start-after: .. part signoff_ports
+   :end-before: .. end signoff_ports
+
+The scan ports are timed in functional mode against half the period of the
+clock of their chain, and the reset pins are bounded to one clk_core period
+into their synchronizers. In shift mode every port has 5 ns each way
+against scan_clk.
+
+Clocks
+------
+
+clk_core, clk_fe, clk_apb and scan_clk enter on the north edge. Each
+functional clock passes a root multiplexer, which selects scan_clk in shift
+mode, and then its own tree. The three functional clocks are asynchronous
+to each other. The table gives each clock's arrival at the registers,
+measured from its port. Mean is what the port budgets count from, and
+Spread is the skew between the earliest and the latest register.
+
+.. include:: integration_figures.rst
+   :start-after: .. part clocks
+   :end-before: .. end clocks
+
+The scheduled pins are SRAM clock pins that the tree reaches early on
+purpose, to give the SRAMs' inputs hold margin (planned at SS, listed with
+their reasons in ``signoff/skew_schedule.csv``, which ships with the
+views). They lie inside the block and need nothing from the SoC, but they
+make the timing abstract's clock latency differ from pin to pin. The SoC
+balances against the register mean, not against these pins.
+
+Power
+-----
+
+The block's supply pins are its M9 mesh straps, 1.6 um wide, alternating
+VDD and VSS every 2.7 um, so each net repeats at 5.4 um. The SoC connects
+to them with via stacks at its connection pitch of 40 um in both
+directions, one for each net at each connection point, on the nearest
+strap of that net. The block's static IR analysis feeds the grid at exactly
+these points (the ``power.sources`` of the sign-off configuration), never
+over whole straps.
+
+.. include:: integration_figures.rst
+   :start-after: .. part power
+   :end-before: .. end power
+
+The limit of 3% per rail covers the whole path from the SoC's supply to the
+block's cells, and the two drops add. The SoC's grid, from its supply down
+to the block's M9 pins, may therefore drop at most what the last column
+leaves, at the block's workload current.
+
+Test
+----
+
+Scan shift runs on scan_clk at 100 MHz with scan_mode = 1 and scan_en = 1
+held for the whole shift. With scan_mode = 1 every root multiplexer passes
+scan_clk, so the functional clocks are ignored, and every clock gate is
+open. Each chain stays within the registers of one functional clock and
+runs from scan_in[n] to scan_out[n]. The chains are being rebalanced, so
+their lengths come from the build.
+
+.. include:: integration_figures.rst
+   :start-after: .. part chains
+   :end-before: .. end chains
+
+The twelve flops of the six reset synchronizers are the only registers off
+the chains. In scan mode each synchronizer passes its reset pin straight
+through. The scan shift simulation holds all three reset pins high, and
+the tester should do the same. A reset pin pulled low during shift would
+reach the functional registers' synchronous resets at once, but while
+scan_en = 1 every chain flop loads its scan input, so we expect the shift
+to be unaffected. That case has not been simulated. In functional mode
+scan_mode and scan_en must be tied to 0.
+
+Resets
+------
+
+Each reset pin is asynchronous and active low, and is synchronized inside
+(asserted at once, released two clock edges after the pin rises). The two
+sides of every crossing are reset together, because each side's
+synchronizer takes the AND of both domains' reset pins.
+
+.. list-table:: Reset pins
+   :header-rows: 1
+
+   * - Pin
+     - Minimum low time
+     - Reason
+   * - rst_core_n
+     - 40 ns
+     - three periods of clk_apb (10 ns), the slowest clock that it reaches
+       through the handshakes, with margin
+   * - rst_fe_n
+     - 10 ns
+     - three periods of clk_fe (2.03 ns), the slowest clock that it
+       reaches, with margin
+   * - rst_apb_n
+     - 40 ns
+     - three periods of clk_apb, with margin
+
+The resets need no order. Each may be applied alone or with the others,
+and released in any order, with these results:
+
+* No port takes a transfer while the logic behind it is in reset.
+  rx_tready and obs_tready stay low until both sides of their FIFO are out
+  of reset, tx_ref_tready, tx_lkg_tready and ul_tvalid stay low while
+  clk_core is in reset, and apb_pready stays low while clk_apb is in reset.
+* rst_apb_n alone returns the registers to their defaults (CTRL.EN = 0), so
+  the canceller is disabled from the next receive symbol until software
+  enables it again. Symbols in flight finish with the configuration that
+  they latched.
+* rst_core_n alone drops every symbol in flight. The receive symbols that
+  it cuts arrive afterwards with the wrong count and are dropped. The APB
+  registers and the kernel weights are kept, and the configuration is sent
+  to the core again once both sides are out of reset.
+* rst_fe_n alone clears both FIFOs. The open receive and observation
+  symbols end with the wrong count when the reset reaches clk_core.
+
+Estimates
+---------
+
+The SRAMs have typical-only models, and sign-off derates their timing by
+10% at every corner. These figures rest on them and are estimates:
+
+* every timing path into or out of an SRAM, and the hold and setup margins
+  that the scheduled offsets give,
+* the clock arrival at the scheduled SRAM pins, which depends on their
+  typical-only pin loads,
+* the workload power and the static drop, which take the SRAMs' power from
+  their Liberty and the specification's per-macro figures.
+
+The port timing does not rest on them, because every port is registered
+and no port path reaches an SRAM.
 
 Hand-off views
 --------------
@@ -11,33 +254,4 @@ Hand-off views
 for the slow, typical and fast corners, the netlist, SPEF and the SDC of
 each mode. Each corner's Liberty is written in a session of its own, from
 an SDC without the driving-cell lines, so the fast view never carries the
-slow clock-to-output. The skew schedule (``signoff/skew_schedule.csv``)
-lists each intentional clock offset inside the block.
-
-Power
------
-
-The block's VDD and VSS pins are the M9 straps of its mesh, 1.6 um wide,
-alternating VDD and VSS every 2.7 um. The SoC connects to them through via
-stacks at its connection pitch of 40 um in both directions, one for each
-net at each connection point, on the nearest strap of that net.
-Static IR analysis of the block feeds it at exactly these points (the
-``power.sources`` of the sign-off configuration), never over whole straps.
-The block's own drop is held to 3% of the supply, and it adds to the
-drop of the SoC's grid above it.
-
-Clocks and resets
------------------
-
-clk_core, clk_fe, clk_apb and scan_clk enter on the north edge, and each
-functional clock passes a root multiplexer that selects scan_clk in shift
-mode. The three functional clocks are asynchronous to each other. Each
-reset pin is asynchronous, active low, and must stay low for at least its
-minimum length (40 ns for rst_core_n and rst_apb_n, 10 ns for rst_fe_n).
-The resets may be applied in any order and alone.
-
-Test
-----
-
-Eight scan chains run from scan_in[7:0] to scan_out[7:0], shifted by
-scan_clk with scan_mode = 1 and scan_en = 1. Both are 0 in functional mode.
+slow clock-to-output. The skew schedule is copied in beside them.
