@@ -120,12 +120,13 @@ unit-tests:
 include tests/sim.mk
 include flow/backend.mk
 
-# Integration notes: port timing by interface and the figure tables. RUN
-# names the run whose build the tables read.
-.PHONY: port-timing integration-tables
+# Integration notes: port timing by interface, the figure tables and the
+# placed picture by unit. RUN names the run whose build the tables read.
+.PHONY: port-timing integration-tables unit-picture
 RUN                 ?=
 SIGNOFF_REPORT      ?= $(SIGNOFF)/sic/report.json
 INTEGRATION_FIGURES := doc/integration_figures.rst
+UNIT_PICTURE        := doc/placement_units.png
 
 $(REPORTS)/port_timing.tsv: $(BUILD)/final.odb scripts/port_timing.tcl $(SDC_FILES) flow/settings/pins.tcl
 	@mkdir -p $(REPORTS)
@@ -138,3 +139,7 @@ integration-tables: scripts/integration_tables.py $(REPORTS)/port_timing.tsv
 	python3 scripts/integration_tables.py --run $(RUN) --report $(SIGNOFF_REPORT) --build $(BUILD) \
 		--output $(INTEGRATION_FIGURES)
 
+unit-picture: $(PLACED).def scripts/unit_picture.py
+	$(if $(RUN),,$(error unit-picture: give the run that made the build, e.g. RUN=r06))
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(PLACED).def $(UNIT_PICTURE) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+		--title "run $(RUN), detailed placement"

@@ -577,7 +577,8 @@ logic across a channel and sits flush with a core edge, where rows under
      - south-west corner, flush south and west
      - MY (pins east)
    * - obs/ref buffer 1
-     - south edge, 30 um east of buffer 0, the estimator between them
+     - south edge, 30 um east of buffer 0, the observation FIFO between
+       them
      - R0 (pins west)
    * - ring banks 0 and 1
      - south edge, either side of the ring hub (48.6 um wide)
@@ -592,11 +593,48 @@ logic across a channel and sits flush with a core edge, where rows under
      - flush east, north of the uplink pins, facing the shaper
      - R0
 
-The lanes, the shaper and the output stage lie south-east, clear of the
-keep-out. Pins sit on the edges that the interface table gives: transmit
-DFE west, uplink east, receive and observation south beside their FIFOs,
-APB, clocks, resets and test north. Signals route on M2 to M7, and M1
-holds only the cells' own pins.
+Pins sit on the edges that the interface table gives: transmit DFE west,
+uplink east, receive and observation south beside their FIFOs, APB,
+clocks, resets and test north. Signals route on M2 to M7, and M1 holds
+only the cells' own pins.
+
+The macros and pins follow the data flow, and the placed design shows it
+(picture below). The transmit streams enter on the west edge, where their
+skid buffers sit. The reference turns south into the logic of the
+observation/reference buffers, which runs up the west edge beside and
+above buffer 0, and the leakage runs east into the ring hub. Receive and
+observation bins enter on the south edge beside their FIFOs. The receive
+FIFO stands in the ring hub between ring banks 0 and 1, and the
+observation FIFO in the 30 um channel between the two obs/ref buffers. The
+estimator, which reads both buffers, lies north of them, between the west
+edge and the ring hub, and only about a sixth of its cells sit in the
+channel between the buffers. The lanes and the output stage fill the
+south-east quarter below the keep-out. The shaper stands east of the
+keep-out, between it and the tap and kernel memories on the east edge,
+and reaches down to the lanes from there. The uplink pins sit low on the
+east edge, level with the output stage, and the registers and handshakes
+lie under the APB pins on the north edge.
+
+The transmit pins are centred at 78% of the west edge because buffer 0 is
+flush with that edge from the south-west corner up to 85 um, which closes
+the lower half of the edge to pins. At 78% the 40 um group (113.9 to
+153.9 um) sits in the open upper part, level with ring bank 2 (86.6 to
+170.6 um) and the sequencer. The wide leakage stream then runs straight
+east into the ring, and the reference has a short way down to the buffers'
+logic.
+
+.. figure:: placement_units.png
+   :width: 100%
+   :alt: placed design with each unit in its own colour, macros outlined, the keep-out hatched
+
+   The placed design of run r06 after detailed placement, each unit in its
+   own colour (``make unit-picture RUN=r06``). Units are the top's instance
+   prefixes. Synthesis names most logic cells by number only, so each of
+   those takes the unit most common among the cells that share a net with
+   it, spreading outward from the named registers. Clock, scan and enable
+   pins and nets of more than 32 pins take no part in that. The reset
+   synchronizers and clock multiplexers share one colour, and so do the
+   three handshakes.
 
 Power grid
 ----------
