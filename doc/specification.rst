@@ -514,6 +514,89 @@ Every crossing is bounded by set_max_delay of one clk_core period
 (888.889 ps) with its hold check false. No clock group or blanket false path
 hides a crossing.
 
+Two-clock FIFOs
+~~~~~~~~~~~~~~~
+
+Each ingress FIFO (``fe_ingress``) keeps a binary and a Gray copy of its
+write pointer on clk_fe and of its read pointer on clk_core, both 7 bits
+wide for 64 entries. The Gray copy is registered from the binary counter's
+next value, and only the Gray copy crosses, through ``sync_2ff``. Empty is
+decided on clk_core from the local read pointer and the synchronized write
+pointer, and full on clk_fe from the local write pointer and the
+synchronized read pointer. The register file is addressed by the low six
+bits of the binary pointers.
+
+Two reference documents informed this design: the article "Async FIFO
+Design: Gray Codes, Full/Empty Flags, and Gotchas" and the newsgroup thread
+"async fifo design". We checked each of their points against the RTL, and
+follow most of them but not all.
+
+.. list-table:: Reference points and the design
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Point
+     - Source
+     - In the design
+   * - Only the pointers cross, and the data is read only once the
+       synchronized pointer shows it.
+     - article, "Why an async FIFO at all"
+     - Followed. A read is issued only when the synchronized write pointer
+       shows a word, so the read data is qualified by it.
+   * - A pointer that crosses must change one bit at a time, so it is Gray
+       coded, and Gray coding helps only a counter that steps by one.
+     - article, "The gray-code trick"; thread, reply by Peter Alfke
+     - Followed. Both pointers step by one.
+   * - Empty is decided in the read domain and full in the write domain,
+       with the write pointer one revolution ahead.
+     - article, "The gray-code trick"
+     - Followed. The pointers carry one bit more than the address, and in
+       Gray code the revolution shows as the two top bits inverted.
+   * - The Gray code is formed from the binary counter's next value and
+       registered, so the two copies never disagree and the crossing
+       pointer comes straight from a flop.
+     - thread, reply by Peter Alfke
+     - Followed.
+   * - The Gray pointer passes two register stages before it is used.
+     - thread, reply by C. G.; article, "If you're asked to code it"
+     - Followed (``sync_2ff``, 7 bits).
+   * - Both edges of a flag must be synchronous to the clock of the logic
+       that uses it.
+     - thread, replies by Peter Alfke and Hal Murray
+     - Followed. Full and empty are formed only from registers of the
+       using clock.
+   * - Almost-full and almost-empty are made locally from the synchronized
+       pointers.
+     - article, "The gotchas", item 2
+     - There are no such flags. tready is formed on clk_fe from full and
+       the skid buffer.
+   * - The depth must be at least twice the synchronizer latency.
+     - article, "The gotchas", item 3
+     - Followed. 64 entries are far more than the pointers' round trip.
+   * - Full when the write pointer plus one meets the read pointer, leaving
+       one entry unused.
+     - thread, opening post
+     - Not followed. The extra pointer bit lets all 64 entries be used.
+   * - The flags are compared on binary pointers converted back from the
+       synchronized Gray code.
+     - article, "If you're asked to code it"; thread, reply by C. G.
+     - Not followed. Both operands of each compare are registers of the
+       comparing clock, and two Gray codes are equal exactly when their
+       counts are, so the compare is made on the Gray codes and no
+       Gray-to-binary converter is needed.
+   * - A multi-bit bus should never cross with a handshake.
+     - article, "The gotchas", item 1
+     - Not followed. The configuration, the kernel words and the status
+       cross through ``cdc_handshake``, which holds the word stable from
+       the request until the acknowledge and loads it only after the
+       synchronized request has changed.
+   * - FIFO depth from the burst length, the clock ratio and the
+       synchronizer latency.
+     - article, "The depth math nobody remembers"
+     - Not used. The reader takes a word every clk_core cycle and is faster
+       than the writer, and back-pressure stops the writer at the port, so
+       the depth only has to cover the pointers' round trip.
+
 Timing plan
 -----------
 
