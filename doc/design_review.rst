@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in
-it. They worked concrete cases through it and reported only faults that a
+The plan was read before design work by reviewers who had no part in it.
+They worked concrete cases through it and reported only faults that a
 failing case showed. A second reading of the plan added six cases (S1 to
 S6). The table keeps each finding, what was done about it, and the test or
 run that covers it.
