@@ -119,3 +119,27 @@ unit-tests:
 	$(MAKE) -C tests/unit/conv sim
 include tests/sim.mk
 include flow/backend.mk
+
+# Integration notes: port timing by interface, the figure tables and the
+# placed picture by unit. RUN names the run whose build the tables read.
+.PHONY: port-timing integration-tables unit-picture
+RUN                 ?=
+SIGNOFF_REPORT      ?= $(SIGNOFF)/sic/report.json
+INTEGRATION_FIGURES := doc/integration_figures.rst
+UNIT_PICTURE        := doc/placement_units.png
+
+$(REPORTS)/port_timing.tsv: $(BUILD)/final.odb scripts/port_timing.tcl $(SDC_FILES) flow/settings/pins.tcl
+	@mkdir -p $(REPORTS)
+	@THREADS=$(THREADS) $(LAYOUT) scripts/port_timing.tcl > $(REPORTS)/port_timing.log 2>&1 || { tail -n 30 $(REPORTS)/port_timing.log; exit 1; }
+	@grep -h "^port_timing:" $(REPORTS)/port_timing.log
+port-timing: $(REPORTS)/port_timing.tsv
+
+integration-tables: scripts/integration_tables.py $(REPORTS)/port_timing.tsv
+	$(if $(RUN),,$(error integration-tables: give the run that made the build, e.g. RUN=r06))
+	python3 scripts/integration_tables.py --run $(RUN) --report $(SIGNOFF_REPORT) --build $(BUILD) \
+		--output $(INTEGRATION_FIGURES)
+
+unit-picture: $(PLACED).def scripts/unit_picture.py
+	$(if $(RUN),,$(error unit-picture: give the run that made the build, e.g. RUN=r06))
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(PLACED).def $(UNIT_PICTURE) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+		--title "run $(RUN), detailed placement"
