@@ -59,16 +59,31 @@ $(VIEWS)/sic_top.gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 views: $(VIEWS)/sic_top.lef $(VIEW_CORNERS:%=$(VIEWS)/sic_top_%.lib) $(VIEWS)/sic_top.gds
+
 handoff: views
 	cp signoff/skew_schedule.csv $(VIEWS)/
 
 # Own checks of the targets that sign-off does not measure
-clock-report: $(BUILD)/final.odb scripts/clock_report.tcl
-	@mkdir -p $(REPORTS)
-	@$(LAYOUT) scripts/clock_report.tcl > $(REPORTS)/clock_report.log 2>&1; status=$$?; \
-	grep -h "^clock_report:\|^PASS\|^FAIL" $(REPORTS)/clock_report.log; exit $$status
 
-# The schedule's achieved arrivals, from the last clock report
+# Clock report: a session for each database and corner, since with several
+# corners loaded a macro clock's latency can mix them; the last step joins
+# them and writes the schedule
+CLOCK_SESSIONS   := placed_SS placed_FF final_SS final_TT final_FF
+CLOCK_DIR        := $(REPORTS)/clock
+CLOCK_REPORT_RUN ?= unrecorded
+
+$(CLOCK_DIR)/placed_%.tsv: $(BUILD)/detail_place.odb scripts/clock_report.tcl
+	@mkdir -p $(CLOCK_DIR)
+	@CLOCK_REPORT_SESSION=placed_$* $(LAYOUT) scripts/clock_report.tcl > $(CLOCK_DIR)/placed_$*.log 2>&1 || { tail -n 30 $(CLOCK_DIR)/placed_$*.log; exit 1; }
+$(CLOCK_DIR)/final_%.tsv: $(BUILD)/final.odb scripts/clock_report.tcl $(CLOCK_DIR)/placed_SS.tsv $(CLOCK_DIR)/placed_FF.tsv
+	@mkdir -p $(CLOCK_DIR)
+	@CLOCK_REPORT_SESSION=final_$* $(LAYOUT) scripts/clock_report.tcl > $(CLOCK_DIR)/final_$*.log 2>&1 || { tail -n 30 $(CLOCK_DIR)/final_$*.log; exit 1; }
+
+clock-report: $(CLOCK_SESSIONS:%=$(CLOCK_DIR)/%.tsv)
+	@CLOCK_REPORT_RUN=$(CLOCK_REPORT_RUN) $(LAYOUT) scripts/clock_report.tcl > $(REPORTS)/clock_report.log 2>&1; status=$$?; \
+	grep -h "^clock_report:\|^PASS\|^FAIL" $(CLOCK_SESSIONS:%=$(CLOCK_DIR)/%.log) $(REPORTS)/clock_report.log; exit $$status
+
+# The schedule as the last clock report wrote it
 skew-schedule: clock-report
 	cp $(REPORTS)/skew_schedule.csv signoff/skew_schedule.csv
 
