@@ -1,6 +1,6 @@
 # Clock tree, routing, GDS, hand-off views and sign-off, from the placed database
 
-.PHONY: cts cts_repair global_route detail_route eco final gds handoff views power-sources doc-picture \
+.PHONY: cts cts_repair global_route detail_route eco final gds handoff views check-abstract power-sources doc-picture \
         clock-report cell-mix skew-schedule signoff signoff-timing
 
 BACKEND_COMMON := flow/corners.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC_FILES)
@@ -60,8 +60,25 @@ $(VIEWS)/sic_top.gds: $(BUILD)/final.gds
 	cp $< $@
 views: $(VIEWS)/sic_top.lef $(VIEW_CORNERS:%=$(VIEWS)/sic_top_%.lib) $(VIEWS)/sic_top.gds
 
-handoff: views
+# Each corner's model against the routed block's own port timing, and the
+# LEF against the DEF
+CHECK_VIEWS := $(VIEWS)/check
+$(CHECK_VIEWS)/block_%.tsv: $(BUILD)/final.odb scripts/check_abstract.tcl $(SDC_FILES)
+	@mkdir -p $(CHECK_VIEWS)
+	@ABSTRACT_CORNER=$* ABSTRACT_SIDE=block VIEWS_DIR=$(VIEWS) $(LAYOUT) scripts/check_abstract.tcl > $(CHECK_VIEWS)/block_$*.log 2>&1 || { tail -n 30 $(CHECK_VIEWS)/block_$*.log; exit 1; }
+check-abstract: views $(VIEW_CORNERS:%=$(CHECK_VIEWS)/block_%.tsv)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+		ABSTRACT_CORNER=$$corner ABSTRACT_SIDE=model VIEWS_DIR=$(VIEWS) $(LAYOUT) scripts/check_abstract.tcl > $(CHECK_VIEWS)/model_$$corner.log 2>&1 || status=1; \
+		grep -h "^check_abstract:\|^PASS\|^FAIL" $(CHECK_VIEWS)/model_$$corner.log; \
+	done; \
+	python3 scripts/check_lef.py $(VIEWS)/sic_top.lef $(BUILD)/final.def || status=1; \
+	exit $$status
+
+# The schedule's first line is a comment; every other line has the header's fields
+handoff: check-abstract
 	cp signoff/skew_schedule.csv $(VIEWS)/
+	@awk -F, '/^#/ { next } !fields { fields = NF; next } NF != fields { print "skew schedule: line " NR " has " NF " fields, not " fields; bad = 1 } END { exit bad }' $(VIEWS)/skew_schedule.csv
 
 # Own checks of the targets that sign-off does not measure
 
