@@ -19,7 +19,7 @@ The block is 257.58 x 171.72 um, with its core inset by 1.08 um on every
 side. It routes signals on M2 to M7 and carries its supply mesh on M8 and
 M9, which hold no signals. The SoC may therefore route nothing over the
 block on M1 to M9, and the hand-off LEF obstructs all of them over the
-whole outline. Only Pad lies above M9 in this kit, and the SoC's supply
+whole outline, except in the keep-out below. Only Pad lies above M9 in this kit, and the SoC's supply
 connections reach the M9 pins from above.
 
 The block keeps a box clear for the chip's process-and-temperature
@@ -40,9 +40,10 @@ monitor:
 The monitor and any wiring to it inside the box must stay on M1 to M4,
 because the block's own M5 to M9 shapes pass over it. Since every instance
 has the box, the monitor can sit under whichever instance the SoC places
-over it. Note that the hand-off LEF does not yet cut the box out of its M1
-to M4 obstructions, so the SoC's router will see the box as blocked until
-it is cut out there.
+over it. The hand-off LEF leaves the box open on M1 to M4 and on the
+threshold-voltage implant layers, and obstructs it from M5 up. ``make
+handoff`` checks that the box is open there and that no wire of the block
+lies in it below M5.
 
 Pins
 ----

@@ -6,9 +6,72 @@ set ::clock_tree_built 1
 set views_dir $::env(VIEWS_DIR)
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : ""}]
 
+# The monitor under the keep-out is the SoC's, so the LEF leaves the box open
+# on every layer below M5, where the block has no shape there. The abstract
+# otherwise blocks each layer over the whole outline.
+proc open_keepout {lef} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        lappend boxes [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+    }
+    set keepout [lindex $boxes 0]
+    if {[llength $keepout] != 4 || [llength [lsort -unique $boxes]] != 1} {
+        error "views: expected one keep-out box on its blocked layers, found {$boxes}"
+    }
+    lassign $keepout kx1 ky1 kx2 ky2
+    set open_layers {LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4}
+
+    set file [open $lef]
+    set lines [split [read -nonewline $file] \n]
+    close $file
+    set result {}
+    set in_obstructions 0
+    set layer ""
+    set opened 0
+    foreach line $lines {
+        set words [regexp -all -inline {[^\s;]+} $line]
+        switch -- [lindex $words 0] {
+            OBS { set in_obstructions 1 }
+            END { set in_obstructions 0 }
+            LAYER { set layer [lindex $words 1] }
+        }
+        if {!$in_obstructions || [lindex $words 0] ne "RECT" || $layer ni $open_layers} {
+            lappend result $line
+            continue
+        }
+        lassign [lrange $words 1 4] x1 y1 x2 y2
+        set cx1 [expr {max($x1, $kx1)}]
+        set cy1 [expr {max($y1, $ky1)}]
+        set cx2 [expr {min($x2, $kx2)}]
+        set cy2 [expr {min($y2, $ky2)}]
+        if {$cx1 >= $cx2 || $cy1 >= $cy2} {
+            lappend result $line
+            continue
+        }
+        set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+        foreach piece [list [list $x1 $y1 $x2 $cy1] [list $x1 $cy2 $x2 $y2] [list $x1 $cy1 $cx1 $cy2] [list $cx2 $cy1 $x2 $cy2]] {
+            lassign $piece px1 py1 px2 py2
+            if {$px2 > $px1 && $py2 > $py1} {
+                lappend result [format "%sRECT %.4f %.4f %.4f %.4f ;" $indent {*}$piece]
+            }
+        }
+        incr opened
+    }
+    if {$opened != [llength $open_layers]} {
+        error "views: opened the keep-out on $opened layers, expected [llength $open_layers]"
+    }
+    set file [open $lef w]
+    puts $file [join $result \n]
+    close $file
+    puts [format "views: keep-out %.3f %.3f %.3f %.3f um left open in the LEF on %s" $kx1 $ky1 $kx2 $ky2 [join $open_layers " "]]
+}
+
 if {$corner eq ""} {
     load_scenes final
     write_abstract_lef -bloat_occupied_layers $views_dir/sic_top.lef
+    open_keepout $views_dir/sic_top.lef
     write_verilog $views_dir/sic_top.v
     set_extraction_rules_file $platform_dir/rcx_patterns.rules
     extract_parasitics

@@ -127,16 +127,19 @@ def main(lef_path, def_path):
         if lef_shapes != def_shapes:
             faults.append(f"pin {name}: LEF shapes {sorted(lef_shapes)[:2]} against DEF {sorted(def_shapes)[:2]}")
 
-    # Every wire end and routing blockage lies under an obstruction of its layer
+    # Every wire end lies under an obstruction of its layer
     for layer, points in sorted(used.items()):
         boxes = obstructions.get(layer, [])
         outside = [point for point in points if not inside((round(point[0] * scale), round(point[1] * scale)), boxes)]
         if outside:
             faults.append(f"{len(outside)} of {len(points)} wire ends on {layer} outside the obstructions, first at {outside[0]}")
+    # The routing blockages are the monitor's keep-out, which the SoC may use
     for layer, *box in blockages:
-        corners = [(box[0], box[1]), (box[2], box[3])]
-        if not all(inside((round(x * scale), round(y * scale)), obstructions.get(layer, [])) for x, y in corners):
-            faults.append(f"routing blockage {box} on {layer} outside the obstructions")
+        x1, y1, x2, y2 = (round(value * scale) for value in box)
+        covering = [other for other in obstructions.get(layer, [])
+                    if min(x2, other[2]) > max(x1, other[0]) and min(y2, other[3]) > max(y1, other[1])]
+        if covering:
+            faults.append(f"keep-out {box} on {layer} is under the obstruction {covering[0]}")
     for layer, boxes in sorted(obstructions.items()):
         for box in boxes:
             if box[0] < 0 or box[1] < 0 or box[2] > size[0] or box[3] > size[1]:
