@@ -71,3 +71,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the scan enable tree are added after synthesis, and the RTL ties scan_out low"
+
+# Own checks, each seen to fail on a planted fault. Commands keep make off the
+# layout databases (-o), so that no copy rebuilds a stage.
+[[fault]]
+name = "macro_in_keepout"
+build = "tclsh tests/faults/macro_in_keepout.tcl"
+command = "make -o build/flow/detail_place.odb check-floorplan"
+says = "in the keep-out"
+needs = ["build/flow/detail_place.def"]
