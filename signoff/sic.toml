@@ -80,3 +80,10 @@ build = "tclsh tests/faults/macro_in_keepout.tcl"
 command = "make -o build/flow/detail_place.odb check-floorplan"
 says = "in the keep-out"
 needs = ["build/flow/detail_place.def"]
+
+[[fault]]
+name = "offset_off_plan"
+patch = "tests/faults/offset_off_plan.patch"
+command = "make -o build/flow/final.odb clock-report"
+says = "FAIL plan u_ring/u_ring_bank1/u_macro/clk"
+needs = ["build/flow/final.odb"]
