@@ -119,3 +119,4 @@ unit-tests:
 	$(MAKE) -C tests/unit/conv sim
 include tests/sim.mk
 include flow/backend.mk
+include tests/faults/faults.mk

@@ -87,3 +87,10 @@ patch = "tests/faults/offset_off_plan.patch"
 command = "make -o build/flow/final.odb clock-report"
 says = "FAIL plan u_ring/u_ring_bank1/u_macro/clk"
 needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "slvt_past_limit"
+build = "make fault-slvt-cells"
+command = "make -o build/flow/final.odb cell-mix"
+says = "FAIL SLVT cells"
+needs = ["build/flow/final.odb"]
