@@ -94,3 +94,10 @@ build = "make fault-slvt-cells"
 command = "make -o build/flow/final.odb cell-mix"
 says = "FAIL SLVT cells"
 needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "scan_flop_bypassed"
+build = "tclsh tests/faults/bypass_scan_flop.tcl"
+command = "make -o build/flow/detail_place.odb scan-sim"
+says = "chain 0  pattern found after"
+needs = ["build/flow/detail_place.v"]
