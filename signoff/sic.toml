@@ -101,3 +101,13 @@ build = "tclsh tests/faults/bypass_scan_flop.tcl"
 command = "make -o build/flow/detail_place.odb scan-sim"
 says = "chain 0  pattern found after"
 needs = ["build/flow/detail_place.v"]
+
+# The reset simulation runs once clean and once with the fault, about four
+# minutes in all, so this fault is planted only at a release
+[[fault]]
+name = "ul_tlast_no_reset"
+patch = "tests/faults/ul_tlast_no_reset.patch"
+command = "make -o build/flow/synth/sic_top.v reset-sim"
+says = "unknown: ul_tlast"
+needs = ["build/flow/synth/sic_top.v"]
+release = true
