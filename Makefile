@@ -143,3 +143,5 @@ unit-picture: $(PLACED).def scripts/unit_picture.py
 	$(if $(RUN),,$(error unit-picture: give the run that made the build, e.g. RUN=r06))
 	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(PLACED).def $(UNIT_PICTURE) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
 		--title "run $(RUN), detailed placement"
+
+include tests/faults/faults.mk

@@ -71,3 +71,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the scan enable tree are added after synthesis, and the RTL ties scan_out low"
+
+# Own checks, each seen to fail on a planted fault. Commands keep make off the
+# layout databases (-o), so that no copy rebuilds a stage.
+[[fault]]
+name = "macro_in_keepout"
+build = "tclsh tests/faults/macro_in_keepout.tcl"
+command = "make -o build/flow/detail_place.odb check-floorplan"
+says = "in the keep-out"
+needs = ["build/flow/detail_place.def"]
+
+[[fault]]
+name = "offset_off_plan"
+patch = "tests/faults/offset_off_plan.patch"
+command = "make -o build/flow/final.odb clock-report"
+says = "FAIL plan u_ring/u_ring_bank1/u_macro/clk"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "slvt_past_limit"
+build = "make fault-slvt-cells"
+command = "make -o build/flow/final.odb cell-mix"
+says = "FAIL SLVT cells"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "scan_flop_bypassed"
+build = "tclsh tests/faults/bypass_scan_flop.tcl"
+command = "make -o build/flow/detail_place.odb scan-sim"
+says = "chain 0  pattern found after"
+needs = ["build/flow/detail_place.v"]
+
+# The reset simulation runs once clean and once with the fault, about four
+# minutes in all, so this fault is planted only at a release
+[[fault]]
+name = "ul_tlast_no_reset"
+patch = "tests/faults/ul_tlast_no_reset.patch"
+command = "make -o build/flow/synth/sic_top.v reset-sim"
+says = "unknown: ul_tlast"
+needs = ["build/flow/synth/sic_top.v"]
+release = true
