@@ -1238,6 +1238,114 @@ class sic_tests;
     expect_counters("after the fe reset outage", 12, 10, 0, 2, 3, 34);
   endtask
 
+  // Symbol n misses one partner until after its deadline, and n + 1 starts
+  // only once n is decided. Symbol n - 1 gets its reference just before its
+  // own deadline, so its estimate still holds one buffer when n + 1 opens,
+  // and n + 1 can only take the buffer that n gave up. The late beats of n
+  // then come while n + 1's observation or reference is going into that
+  // buffer, ahead of n + 1's estimate, and must not reach it.
+  task automatic late_into_next(int first, stream_t late_stream);
+    bench_symbol prior;
+    bench_symbol missed;
+    bench_symbol next;
+    stream_burst prior_ref;
+    stream_burst next_burst[4];
+    stream_burst late;
+    realtime     prior_start = $realtime + 100.0;
+    realtime     missed_start = prior_start + cycles(1900);
+    realtime     next_start = missed_start + cycles(10300);
+    realtime     decided;
+    realtime     next_open;
+    string       kind[4] = '{"receive", "observation", "reference", "leakage"};
+    string       what = $sformatf("late %s of symbol %0d", kind[late_stream], first + 1);
+    int          sym_out;
+    int          cancelled;
+    int          err_partner;
+
+    read_counter(SYM_OUT, sym_out);
+    read_counter(SYM_CANCELLED, cancelled);
+    read_counter(ERR_PARTNER, err_partner);
+
+    // n - 1, reference 9,600 cycles after its receive bins
+    prior = make(first, CANCELLED);
+    prior.check_latency = 1;
+    void'(send(RX, prior, prior_start));
+    void'(send(OBS, prior, prior_start));
+    void'(send(LKG, prior, prior_start + cycles(TX_LAG_CYCLES)));
+    prior_ref = send(REF, prior, prior_start + cycles(9600));
+
+    // n, one partner held back
+    missed = make(first + 1, UNCANCELLED);
+    void'(send(RX, missed, missed_start));
+    if (late_stream != OBS)
+      void'(send(OBS, missed, missed_start));
+    if (late_stream != REF)
+      void'(send(REF, missed, missed_start + cycles(TX_LAG_CYCLES)));
+    if (late_stream != LKG)
+      void'(send(LKG, missed, missed_start + cycles(TX_LAG_CYCLES)));
+
+    // n + 1, and the late beats of n behind its partner on the same port
+    next = make(first + 2, CANCELLED);
+    next.check_latency = 1;
+    next_burst[RX] = send(RX, next, next_start);
+    case (late_stream)
+      REF: begin
+        next_burst[OBS] = send(OBS, next, next_start);
+        next_burst[REF] = send(REF, next, next_start);
+        next_burst[LKG] = send(LKG, next, next_start);
+        late = send(REF, missed, next_start + cycles(400));
+      end
+      OBS: begin
+        next_burst[OBS] = send(OBS, next, next_start);
+        next_burst[REF] = send(REF, next, next_start + cycles(1100));
+        next_burst[REF].gap_percent = 50;
+        next_burst[LKG] = send(LKG, next, next_start);
+        late = send(OBS, missed, next_start + cycles(1250) - OBS_LAG_NS);
+      end
+      default: begin
+        next_burst[OBS] = send(OBS, next, next_start);
+        next_burst[REF] = send(REF, next, next_start + cycles(300));
+        next_burst[REF].gap_percent = 50;
+        next_burst[LKG] = send(LKG, next, next_start);
+        late = send(LKG, missed, next_start + cycles(500));
+      end
+    endcase
+
+    wait_complete(late, cycles(16000), what);
+    if (late.stall_cycles > 50)
+      fail($sformatf("%s: the beats waited %0d cycles instead of being taken and dropped", what, late.stall_cycles));
+
+    drain(60.0, what);
+
+    // The order above rests on fixed start times, so check that the ports saw it.
+    decided = missed.rx_first + cycles(PARTNER_DEADLINE + FIFO_DEPTH);
+    next_open = next_burst[RX].first_time;
+    foreach (next_burst[i])
+      if (next_burst[i].first_time < next_open)
+        next_open = next_burst[i].first_time;
+    if (late.first_time < decided)
+      fail($sformatf("%s: the first beat came before the deadline", what));
+    if (next_open < decided)
+      fail($sformatf("%s: symbol %0d started before symbol %0d was decided", what, first + 2, first + 1));
+    if (next_open > prior_ref.last_time + cycles(EST_MAC_CYCLES))
+      fail($sformatf("%s: symbol %0d started after the estimate of symbol %0d could have ended", what, first + 2,
+                     first));
+    if (next_burst[late_stream].last_time > late.first_time)
+      fail($sformatf("%s: the %s of symbol %0d was not complete ahead of them", what, late.label, first + 2));
+    for (int s = OBS; s <= REF; s++)
+      if (s != late_stream && !(next_burst[s].first_time < late.first_time && late.first_time < next_burst[s].last_time))
+        fail($sformatf("%s: the %s of symbol %0d was not mid-stream when they came", what, next_burst[s].label,
+                       first + 2));
+
+    note($sformatf("%s: first beat at least %0d cycles after the deadline and %0d after symbol %0d started, all taken in %0d cycles",
+                   what, core_cycles(decided, late.first_time), core_cycles(next_open, late.first_time), first + 2,
+                   core_cycles(late.first_time, late.last_time)));
+
+    if (missed.ul_first < late.last_time)
+      fail($sformatf("%s: symbol %0d left before its late beats were taken", what, first + 1));
+    expect_counters($sformatf("after the %s", what), sym_out + 3, cancelled + 2, 0, err_partner + 1, 0, 0);
+  endtask
+
   // Partners missing, late, or an estimate late
 
   task automatic test_partner();
@@ -1365,7 +1473,12 @@ class sic_tests;
                        after_enable[i].label, after_enable[i].stall_cycles));
     end
     drain(60.0, "partners of a disabled symbol");
-    expect_counters("at the end", 29, 15, 0, 13, 0, 0);
+    expect_counters("after the disabled symbol", 29, 15, 0, 13, 0, 0);
+
+    // partners late into a symbol whose buffer the next one has taken
+    late_into_next(29, REF);
+    late_into_next(32, OBS);
+    late_into_next(35, LKG);
   endtask
 
   // Receive symbols cut by resets
