@@ -415,8 +415,8 @@ module sequencer (
   always_comb begin
     join_keep[RX] = 1'b1;
     join_keep[LKG] = ~slot_decided_q[join_slot[LKG]];
-    join_keep[OBS] = ~slot_decided_q[join_slot[OBS]] & slot_has_buffer_q[join_slot[OBS]];
-    join_keep[REF] = ~slot_decided_q[join_slot[REF]] & slot_has_buffer_q[join_slot[REF]];
+    join_keep[OBS] = slot_has_buffer_q[join_slot[OBS]];
+    join_keep[REF] = slot_has_buffer_q[join_slot[REF]];
   end
 
   // one context opens a cycle, receive first
@@ -744,6 +744,14 @@ module sequencer (
           slot_in_job_q[c] <= 1'b1;
         end
       end
+    end
+  end
+
+  // A decided context never holds a buffer, which is all that keeps the
+  // beats of a late observation or reference out of a buffer given away.
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(|(slot_decided_q & slot_has_buffer_q)));
     end
   end
 
