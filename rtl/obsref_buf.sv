@@ -11,13 +11,11 @@ module obsref_buf (
   input  logic         test_en,
 
   input  logic         obs_wr_valid,
-  output logic         obs_wr_ready,
   input  logic         obs_wr_buf,
   input  logic         obs_wr_first,
   input  logic [31:0]  obs_wr_bin,
 
   input  logic         ref_wr_valid,
-  output logic         ref_wr_ready,
   input  logic         ref_wr_buf,
   input  logic         ref_wr_first,
   input  logic [63:0]  ref_wr_data,
@@ -97,12 +95,9 @@ module obsref_buf (
   );
 
   // Observation packing, one bin a beat
-  assign obs_take = obs_wr_valid & obs_wr_ready;
+  assign obs_take = obs_wr_valid;
   assign obs_slot = obs_wr_first ? 2'd0 : obs_slot_q;
   assign obs_word = obs_wr_first ? 7'd0 : obs_word_q;
-
-  // A beat that would complete a word waits while the last word is still held
-  assign obs_wr_ready = !(obs_hold_valid_q && obs_slot_q == 2'd3);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -145,11 +140,9 @@ module obsref_buf (
   end
 
   // Reference packing, two bins a beat
-  assign ref_take = ref_wr_valid & ref_wr_ready;
+  assign ref_take = ref_wr_valid;
   assign ref_slot = ref_wr_first ? 1'b0 : ref_slot_q;
   assign ref_word = ref_wr_first ? 7'd0 : ref_word_q;
-
-  assign ref_wr_ready = !(ref_hold_valid_q && ref_slot_q);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -191,6 +184,15 @@ module obsref_buf (
   assign obs_grant = obs_hold_valid_q
                    && !(rd_en && rd_buf == obs_hold_buf_q)
                    && !(ref_hold_valid_q && ref_hold_buf_q == obs_hold_buf_q);
+
+  // The packers take every beat. A word never completes while the last word
+  // of its stream still waits for the port.
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(obs_take && obs_slot == 2'd3 && obs_hold_valid_q && !obs_grant));
+      assert (!(ref_take && ref_slot && ref_hold_valid_q && !ref_grant));
+    end
+  end
 
   for (genvar b = 0; b < 2; b++) begin : g_buf
     logic read_hit;

@@ -12,13 +12,11 @@ module ring_ctrl (
   input  logic         test_en,
 
   input  logic         rx_wr_valid,
-  output logic         rx_wr_ready,
   input  logic [1:0]   rx_wr_slot,
   input  logic         rx_wr_first,
   input  logic [31:0]  rx_wr_bin,
 
   input  logic         lkg_wr_valid,
-  output logic         lkg_wr_ready,
   input  logic [1:0]   lkg_wr_slot,
   input  logic         lkg_wr_first,
   input  logic [63:0]  lkg_wr_data,
@@ -104,8 +102,7 @@ module ring_ctrl (
 
   // receive packing, eight beats a word
   assign rx_position = rx_wr_first ? 3'd0 : rx_fill;
-  assign rx_wr_ready = ~(rx_hold_valid & (rx_fill == 3'd7));
-  assign rx_take = rx_wr_valid & rx_wr_ready;
+  assign rx_take = rx_wr_valid;
   assign rx_complete = rx_take & (rx_position == 3'd7);
 
   always_ff @(posedge clk) begin
@@ -148,8 +145,7 @@ module ring_ctrl (
 
   // leakage packing, four beats a word
   assign lkg_position = lkg_wr_first ? 2'd0 : lkg_fill;
-  assign lkg_wr_ready = ~(lkg_hold_valid & (lkg_fill == 2'd3));
-  assign lkg_take = lkg_wr_valid & lkg_wr_ready;
+  assign lkg_take = lkg_wr_valid;
   assign lkg_complete = lkg_take & (lkg_position == 2'd3);
 
   always_ff @(posedge clk) begin
@@ -215,6 +211,15 @@ module ring_ctrl (
   end
 
   assign write_data = write_from_rx ? rx_hold : lkg_hold;
+
+  // The packers take every beat. A word never completes while the last word
+  // of its stream still waits in the holding register or is being written.
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(rx_complete && rx_hold_valid));
+      assert (!(lkg_complete && lkg_hold_valid));
+    end
+  end
 
   // job reads of the slot's bank
   assign lkg_wants = run_cancel & (lkg_next != 7'd103) & ~lkg_word_valid & ~(macro_valid & ~macro_rx) & ~(return_valid & ~return_rx);

@@ -36,24 +36,20 @@ module sequencer (
 
   // ring writers
   output logic        rx_wr_valid,
-  input  logic        rx_wr_ready,
   output logic [1:0]  rx_wr_slot,
   output logic        rx_wr_first,
   output logic [31:0] rx_wr_bin,
   output logic        lkg_wr_valid,
-  input  logic        lkg_wr_ready,
   output logic [1:0]  lkg_wr_slot,
   output logic        lkg_wr_first,
   output logic [63:0] lkg_wr_data,
 
   // obs/ref buffer writers
   output logic        obs_wr_valid,
-  input  logic        obs_wr_ready,
   output logic        obs_wr_buf,
   output logic        obs_wr_first,
   output logic [31:0] obs_wr_bin,
   output logic        ref_wr_valid,
-  input  logic        ref_wr_ready,
   output logic        ref_wr_buf,
   output logic        ref_wr_first,
   output logic [63:0] ref_wr_data,
@@ -151,7 +147,6 @@ module sequencer (
     .end_slot      (end_slot[RX]),
     .pending       (pending[RX]),
     .m_valid       (rx_wr_valid),
-    .m_ready       (rx_wr_ready),
     .m_target      (rx_wr_slot),
     .m_first       (rx_wr_first),
     .m_data        (rx_wr_bin)
@@ -183,7 +178,6 @@ module sequencer (
     .end_slot      (end_slot[OBS]),
     .pending       (pending[OBS]),
     .m_valid       (obs_wr_valid),
-    .m_ready       (obs_wr_ready),
     .m_target      (obs_target),
     .m_first       (obs_wr_first),
     .m_data        (obs_wr_bin)
@@ -218,7 +212,6 @@ module sequencer (
     .end_slot      (end_slot[REF]),
     .pending       (pending[REF]),
     .m_valid       (ref_wr_valid),
-    .m_ready       (ref_wr_ready),
     .m_target      (ref_target),
     .m_first       (ref_wr_first),
     .m_data        (ref_wr_data)
@@ -251,7 +244,6 @@ module sequencer (
     .end_slot      (end_slot[LKG]),
     .pending       (pending[LKG]),
     .m_valid       (lkg_wr_valid),
-    .m_ready       (lkg_wr_ready),
     .m_target      (lkg_wr_slot),
     .m_first       (lkg_wr_first),
     .m_data        (lkg_wr_data)
@@ -638,10 +630,10 @@ module sequencer (
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      ring_write[c] = (rx_wr_valid & rx_wr_ready & (rx_wr_slot == c[1:0])) | (lkg_wr_valid & lkg_wr_ready & (lkg_wr_slot == c[1:0]));
+      ring_write[c] = (rx_wr_valid & (rx_wr_slot == c[1:0])) | (lkg_wr_valid & (lkg_wr_slot == c[1:0]));
     end
     for (int b = 0; b < 2; b++) begin
-      buffer_write[b] = (obs_wr_valid & obs_wr_ready & (obs_wr_buf == b[0])) | (ref_wr_valid & ref_wr_ready & (ref_wr_buf == b[0]));
+      buffer_write[b] = (obs_wr_valid & (obs_wr_buf == b[0])) | (ref_wr_valid & (ref_wr_buf == b[0]));
     end
   end
 

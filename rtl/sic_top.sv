@@ -145,22 +145,18 @@ module sic_top #(
 
   // sequencer
   logic        rx_wr_valid;
-  logic        rx_wr_ready;
   logic [1:0]  rx_wr_slot;
   logic        rx_wr_first;
   logic [31:0] rx_wr_bin;
   logic        lkg_wr_valid;
-  logic        lkg_wr_ready;
   logic [1:0]  lkg_wr_slot;
   logic        lkg_wr_first;
   logic [63:0] lkg_wr_data;
   logic        obs_wr_valid;
-  logic        obs_wr_ready;
   logic        obs_wr_buf;
   logic        obs_wr_first;
   logic [31:0] obs_wr_bin;
   logic        ref_wr_valid;
-  logic        ref_wr_ready;
   logic        ref_wr_buf;
   logic        ref_wr_first;
   logic [63:0] ref_wr_data;
@@ -192,10 +188,10 @@ module sic_top #(
     .obs_valid(obs_valid), .obs_ready(obs_ready), .obs_data(obs_data), .obs_last(obs_last), .obs_user(obs_user),
     .ref_valid(ref_valid), .ref_ready(ref_ready), .ref_data(ref_data), .ref_last(ref_last), .ref_user(ref_user),
     .lkg_valid(lkg_valid), .lkg_ready(lkg_ready), .lkg_data(lkg_data), .lkg_last(lkg_last), .lkg_user(lkg_user),
-    .rx_wr_valid(rx_wr_valid), .rx_wr_ready(rx_wr_ready), .rx_wr_slot(rx_wr_slot), .rx_wr_first(rx_wr_first), .rx_wr_bin(rx_wr_bin),
-    .lkg_wr_valid(lkg_wr_valid), .lkg_wr_ready(lkg_wr_ready), .lkg_wr_slot(lkg_wr_slot), .lkg_wr_first(lkg_wr_first), .lkg_wr_data(lkg_wr_data),
-    .obs_wr_valid(obs_wr_valid), .obs_wr_ready(obs_wr_ready), .obs_wr_buf(obs_wr_buf), .obs_wr_first(obs_wr_first), .obs_wr_bin(obs_wr_bin),
-    .ref_wr_valid(ref_wr_valid), .ref_wr_ready(ref_wr_ready), .ref_wr_buf(ref_wr_buf), .ref_wr_first(ref_wr_first), .ref_wr_data(ref_wr_data),
+    .rx_wr_valid(rx_wr_valid), .rx_wr_slot(rx_wr_slot), .rx_wr_first(rx_wr_first), .rx_wr_bin(rx_wr_bin),
+    .lkg_wr_valid(lkg_wr_valid), .lkg_wr_slot(lkg_wr_slot), .lkg_wr_first(lkg_wr_first), .lkg_wr_data(lkg_wr_data),
+    .obs_wr_valid(obs_wr_valid), .obs_wr_buf(obs_wr_buf), .obs_wr_first(obs_wr_first), .obs_wr_bin(obs_wr_bin),
+    .ref_wr_valid(ref_wr_valid), .ref_wr_buf(ref_wr_buf), .ref_wr_first(ref_wr_first), .ref_wr_data(ref_wr_data),
     .est_start(est_start), .est_buf(est_buf), .est_slot(est_slot), .est_busy(est_busy), .est_done(est_done),
     .job_start(job_start), .job_slot(job_slot), .job_cancel(job_cancel), .job_index(job_index), .job_busy(job_busy), .job_done(job_done),
     .cfg_valid(cfg_valid), .cfg_en(cfg_en),
@@ -215,8 +211,8 @@ module sic_top #(
 
   obsref_buf u_obsref (
     .clk(clk_core_root), .rst(rst_core), .test_en(scan_en),
-    .obs_wr_valid(obs_wr_valid), .obs_wr_ready(obs_wr_ready), .obs_wr_buf(obs_wr_buf), .obs_wr_first(obs_wr_first), .obs_wr_bin(obs_wr_bin),
-    .ref_wr_valid(ref_wr_valid), .ref_wr_ready(ref_wr_ready), .ref_wr_buf(ref_wr_buf), .ref_wr_first(ref_wr_first), .ref_wr_data(ref_wr_data),
+    .obs_wr_valid(obs_wr_valid), .obs_wr_buf(obs_wr_buf), .obs_wr_first(obs_wr_first), .obs_wr_bin(obs_wr_bin),
+    .ref_wr_valid(ref_wr_valid), .ref_wr_buf(ref_wr_buf), .ref_wr_first(ref_wr_first), .ref_wr_data(ref_wr_data),
     .rd_en(ob_rd_en), .rd_buf(ob_rd_buf), .rd_addr(ob_rd_addr), .rd_data(ob_rd_data), .rd_energy(ob_rd_energy)
   );
 
@@ -272,8 +268,8 @@ module sic_top #(
 
   ring_ctrl u_ring (
     .clk(clk_core_root), .rst(rst_core), .test_en(scan_en),
-    .rx_wr_valid(rx_wr_valid), .rx_wr_ready(rx_wr_ready), .rx_wr_slot(rx_wr_slot), .rx_wr_first(rx_wr_first), .rx_wr_bin(rx_wr_bin),
-    .lkg_wr_valid(lkg_wr_valid), .lkg_wr_ready(lkg_wr_ready), .lkg_wr_slot(lkg_wr_slot), .lkg_wr_first(lkg_wr_first), .lkg_wr_data(lkg_wr_data),
+    .rx_wr_valid(rx_wr_valid), .rx_wr_slot(rx_wr_slot), .rx_wr_first(rx_wr_first), .rx_wr_bin(rx_wr_bin),
+    .lkg_wr_valid(lkg_wr_valid), .lkg_wr_slot(lkg_wr_slot), .lkg_wr_first(lkg_wr_first), .lkg_wr_data(lkg_wr_data),
     .job_start(job_start), .job_slot(job_slot), .job_cancel(job_cancel), .job_index(job_index), .job_busy(job_busy), .job_done(job_done),
     .run_start(run_start), .run_slot(run_slot), .run_cancel(run_cancel), .run_index(run_index),
     .lkg_word_valid(lkg_word_valid), .lkg_word_ready(lkg_word_ready), .lkg_word(lkg_word),

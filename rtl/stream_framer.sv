@@ -45,7 +45,6 @@ module stream_framer #(
 
   // writer
   output logic             m_valid,
-  input  logic             m_ready,
   output logic [1:0]       m_target,
   output logic             m_first,
   output logic [WIDTH-1:0] m_data
@@ -54,7 +53,6 @@ module stream_framer #(
   localparam int COUNT_BITS = $clog2(BEATS + 1);
   localparam logic [COUNT_BITS-1:0] FULL_COUNT = COUNT_BITS'(BEATS);
   localparam logic [COUNT_BITS-1:0] LAST_COUNT = COUNT_BITS'(BEATS - 1);
-  localparam int ENTRY_BITS = WIDTH + 5;
 
   // input skid buffer, emptied by a cut
   logic                  flush;
@@ -97,7 +95,6 @@ module stream_framer #(
   logic                  keep_q;
   logic [1:0]            slot_q;
   logic [1:0]            target_q;
-  logic                  space_q;
 
   logic                  present;
   logic                  opening;
@@ -119,10 +116,10 @@ module stream_framer #(
   assign keep_now = keep_q & ~|(slot_kill & (3'b001 << slot_q));
   assign counting = count_q != FULL_COUNT;
 
-  assign start_request = opening & space_q;
+  assign start_request = opening;
   assign start_index = head_user;
 
-  assign take = (continuing & (space_q | ~(keep_now & counting))) | (start_request & start_grant);
+  assign take = continuing | (start_request & start_grant);
   assign forward = opening ? start_keep : (keep_now & counting);
   assign push = take & forward;
 
@@ -183,91 +180,33 @@ module stream_framer #(
     end
   end
 
-  // output queue to the writer
-  logic [ENTRY_BITS-1:0] out_entry_q [2];
-  logic [ENTRY_BITS-1:0] out_new;
-  logic [1:0]            out_full_q;
-  logic [1:0]            out_full_next;
-  logic [1:0]            out_dead_q;
-  logic                  out_write_q;
-  logic                  out_read_q;
-  logic                  out_pop;
-  logic [1:0]            entry_slot [2];
-  logic [1:0]            entry_target [2];
-  logic [3:0]            pending_target;
-
-  assign out_new = {end_slot_now, opening ? start_target : target_q, opening, head_data};
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      entry_slot[i] = out_entry_q[i][WIDTH+4:WIDTH+3];
-      entry_target[i] = out_entry_q[i][WIDTH+2:WIDTH+1];
-    end
-  end
-
-  assign m_valid = out_full_q[out_read_q] & ~out_dead_q[out_read_q];
-  assign m_target = entry_target[out_read_q];
-  assign m_first = out_entry_q[out_read_q][WIDTH];
-  assign m_data = out_entry_q[out_read_q][WIDTH-1:0];
-
-  // a dead entry leaves without a handshake
-  assign out_pop = out_full_q[out_read_q] & (out_dead_q[out_read_q] | m_ready);
-
-  always_comb begin
-    out_full_next = out_full_q;
-    if (out_pop) begin
-      out_full_next[out_read_q] = 1'b0;
-    end
-    if (push) begin
-      out_full_next[out_write_q] = 1'b1;
-    end
-  end
+  // output register to the writer
+  // The writer never refuses a beat, so the register holds each beat for one
+  // cycle. It loads every cycle, so the take decision drives only the valid.
+  logic             out_valid_q;
+  logic [1:0]       out_target_q;
+  logic             out_first_q;
+  logic [WIDTH-1:0] out_data_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_full_q <= '0;
-      out_dead_q <= '0;
-      out_write_q <= 1'b0;
-      out_read_q <= 1'b0;
-      space_q <= 1'b0;
+      out_valid_q <= 1'b0;
     end else begin
-      out_full_q <= out_full_next;
-      space_q <= ~&out_full_next;
-      if (push) begin
-        out_write_q <= ~out_write_q;
-      end
-      if (out_pop) begin
-        out_read_q <= ~out_read_q;
-      end
-      for (int i = 0; i < 2; i++) begin
-        if (push && (out_write_q == i[0])) begin
-          out_dead_q[i] <= 1'b0;
-        end else begin
-          out_dead_q[i] <= out_dead_q[i] | (|(slot_kill & (3'b001 << entry_slot[i])));
-        end
-      end
+      out_valid_q <= push;
     end
   end
 
-  // The free entry under the write pointer loads every cycle, so the take
-  // decision drives only the valid bits and not the data enables.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (!out_full_q[i] && (out_write_q == i[0])) begin
-        out_entry_q[i] <= out_new;
-      end
-    end
+    out_target_q <= opening ? start_target : target_q;
+    out_first_q <= opening;
+    out_data_q <= head_data;
   end
 
-  always_comb begin
-    pending_target = '0;
-    for (int i = 0; i < 2; i++) begin
-      if (out_full_q[i] && !out_dead_q[i]) begin
-        pending_target[entry_target[i]] = 1'b1;
-      end
-    end
-  end
+  assign m_valid = out_valid_q;
+  assign m_target = out_target_q;
+  assign m_first = out_first_q;
+  assign m_data = out_data_q;
 
-  assign pending = pending_target[2:0];
+  assign pending = out_valid_q ? 3'b001 << out_target_q : 3'b000;
 
 endmodule

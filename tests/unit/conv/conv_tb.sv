@@ -24,12 +24,10 @@ module conv_tb #(
 
   // sequencer side
   logic         rx_wr_valid = 1'b0;
-  logic         rx_wr_ready;
   logic [1:0]   rx_wr_slot = 2'd0;
   logic         rx_wr_first = 1'b0;
   logic [31:0]  rx_wr_bin = '0;
   logic         lkg_wr_valid = 1'b0;
-  logic         lkg_wr_ready;
   logic [1:0]   lkg_wr_slot = 2'd0;
   logic         lkg_wr_first = 1'b0;
   logic [63:0]  lkg_wr_data = '0;
@@ -88,12 +86,10 @@ module conv_tb #(
     .rst            (rst),
     .test_en        (test_en),
     .rx_wr_valid    (rx_wr_valid),
-    .rx_wr_ready    (rx_wr_ready),
     .rx_wr_slot     (rx_wr_slot),
     .rx_wr_first    (rx_wr_first),
     .rx_wr_bin      (rx_wr_bin),
     .lkg_wr_valid   (lkg_wr_valid),
-    .lkg_wr_ready   (lkg_wr_ready),
     .lkg_wr_slot    (lkg_wr_slot),
     .lkg_wr_first   (lkg_wr_first),
     .lkg_wr_data    (lkg_wr_data),
@@ -333,14 +329,6 @@ module conv_tb #(
   endtask
 
   // drivers
-  bit rx_accepted;
-  bit lkg_accepted;
-
-  always @(posedge clk) begin
-    rx_accepted <= rx_wr_valid & rx_wr_ready;
-    lkg_accepted <= lkg_wr_valid & lkg_wr_ready;
-  end
-
   int gap_percent = 30;
 
   // Inputs change a little after the clock edge. The simulator otherwise
@@ -402,9 +390,6 @@ module conv_tb #(
       rx_wr_first = (n == 0) || (n == cut);
       rx_wr_bin = (n < cut) ? 32'($urandom) : ref_rx[slot][n - cut];
       tick();
-      while (!rx_accepted) begin
-        tick();
-      end
       rx_wr_valid = 1'b0;
     end
   endtask
@@ -425,9 +410,6 @@ module conv_tb #(
         lkg_wr_data = {ref_lkg[slot][2 * (n - cut) + 1], ref_lkg[slot][2 * (n - cut)]};
       end
       tick();
-      while (!lkg_accepted) begin
-        tick();
-      end
       lkg_wr_valid = 1'b0;
     end
   endtask
@@ -526,10 +508,10 @@ module conv_tb #(
         fail("last leakage word not committed within 4 cycles of its beat");
         lkg_commit_due = -1;
       end
-      if (rx_wr_valid && rx_wr_ready && u_ring.rx_complete && u_ring.rx_words == 7'd98) begin
+      if (rx_wr_valid && u_ring.rx_complete && u_ring.rx_words == 7'd98) begin
         rx_commit_due = cycle + 4;
       end
-      if (lkg_wr_valid && lkg_wr_ready && u_ring.lkg_complete && u_ring.lkg_words == 7'd102) begin
+      if (lkg_wr_valid && u_ring.lkg_complete && u_ring.lkg_words == 7'd102) begin
         lkg_commit_due = cycle + 4;
       end
     end

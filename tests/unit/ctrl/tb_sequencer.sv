@@ -64,22 +64,18 @@ module tb_sequencer;
   logic        lkg_last;
   logic [3:0]  lkg_user;
   logic        rx_wr_valid;
-  logic        rx_wr_ready;
   logic [1:0]  rx_wr_slot;
   logic        rx_wr_first;
   logic [31:0] rx_wr_bin;
   logic        lkg_wr_valid;
-  logic        lkg_wr_ready;
   logic [1:0]  lkg_wr_slot;
   logic        lkg_wr_first;
   logic [63:0] lkg_wr_data;
   logic        obs_wr_valid;
-  logic        obs_wr_ready;
   logic        obs_wr_buf;
   logic        obs_wr_first;
   logic [31:0] obs_wr_bin;
   logic        ref_wr_valid;
-  logic        ref_wr_ready;
   logic        ref_wr_buf;
   logic        ref_wr_first;
   logic [63:0] ref_wr_data;
@@ -154,22 +150,18 @@ module tb_sequencer;
     .lkg_last      (lkg_last),
     .lkg_user      (lkg_user),
     .rx_wr_valid   (rx_wr_valid),
-    .rx_wr_ready   (rx_wr_ready),
     .rx_wr_slot    (rx_wr_slot),
     .rx_wr_first   (rx_wr_first),
     .rx_wr_bin     (rx_wr_bin),
     .lkg_wr_valid  (lkg_wr_valid),
-    .lkg_wr_ready  (lkg_wr_ready),
     .lkg_wr_slot   (lkg_wr_slot),
     .lkg_wr_first  (lkg_wr_first),
     .lkg_wr_data   (lkg_wr_data),
     .obs_wr_valid  (obs_wr_valid),
-    .obs_wr_ready  (obs_wr_ready),
     .obs_wr_buf    (obs_wr_buf),
     .obs_wr_first  (obs_wr_first),
     .obs_wr_bin    (obs_wr_bin),
     .ref_wr_valid  (ref_wr_valid),
-    .ref_wr_ready  (ref_wr_ready),
     .ref_wr_buf    (ref_wr_buf),
     .ref_wr_first  (ref_wr_first),
     .ref_wr_data   (ref_wr_data),
@@ -369,7 +361,6 @@ module tb_sequencer;
   end
 
   // writer models
-  int     ready_percent;
   int     record_serial [4][3];
   int     record_count [4][3];
   int     forbidden [$];
@@ -423,29 +414,25 @@ module tb_sequencer;
 
   always @(posedge clk) begin
     if (!rst) begin
-      if (rx_wr_valid && rx_wr_ready) begin
+      if (rx_wr_valid) begin
         note_write(RX, int'(rx_wr_slot), rx_wr_first, rx_wr_bin);
       end
-      if (obs_wr_valid && obs_wr_ready) begin
+      if (obs_wr_valid) begin
         note_write(OBS, int'(obs_wr_buf), obs_wr_first, obs_wr_bin);
       end
-      if (ref_wr_valid && ref_wr_ready) begin
+      if (ref_wr_valid) begin
         note_write(REF, int'(ref_wr_buf), ref_wr_first, ref_wr_data[31:0]);
         if (ref_wr_data[63:32] != ~ref_wr_data[31:0]) begin
           fail("C3", "reference word corrupted");
         end
       end
-      if (lkg_wr_valid && lkg_wr_ready) begin
+      if (lkg_wr_valid) begin
         note_write(LKG, int'(lkg_wr_slot), lkg_wr_first, lkg_wr_data[31:0]);
         if (lkg_wr_data[63:32] != ~lkg_wr_data[31:0]) begin
           fail("C3", "leakage word corrupted");
         end
       end
     end
-    rx_wr_ready <= $urandom_range(99) < ready_percent;
-    obs_wr_ready <= $urandom_range(99) < ready_percent;
-    ref_wr_ready <= $urandom_range(99) < ready_percent;
-    lkg_wr_ready <= $urandom_range(99) < ready_percent;
   end
 
   // estimator model
@@ -608,7 +595,6 @@ module tb_sequencer;
     end
     buffer_write_cycle[0] = 0;
     buffer_write_cycle[1] = 0;
-    ready_percent = 80;
     est_latency_first = 3000;
     est_latency = 3000;
     job_latency_cancel = 2500;
@@ -691,11 +677,10 @@ module tb_sequencer;
   endtask
 
   // The first transmit symbol comes before any receive beat, in receive idle,
-  // and is dropped. The writers are always ready and the transmit DFE sends a
-  // beat every cycle, so any wait in the sequencer shows at the port.
+  // and is dropped. The transmit DFE sends a beat every cycle, so any wait in
+  // the sequencer shows at the port.
   task automatic test_tx_lead();
     start_test("tx_lead");
-    ready_percent = 100;
     configure(1'b1);
     push_symbol(REF, 0, t0(0) - 1000, 240, 1'b1, 1000);
     push_symbol(LKG, 0, t0(0) - 1000, 412, 1'b1, 1000);
@@ -914,18 +899,6 @@ module tb_sequencer;
     finish_test(3, 3, 0, 0, 0);
   endtask
 
-  task automatic test_backpressure();
-    start_test("backpressure");
-    ready_percent = 25;
-    configure(1'b1);
-    for (int n = 0; n < 5; n++) begin
-      push_aligned(n, t0(n));
-      expect_job(n, 1'b1);
-    end
-    wait_until(t0(4) + 30000);
-    finish_test(5, 5, 0, 0, 0);
-  endtask
-
   string only;
 
   initial begin
@@ -950,7 +923,6 @@ module tb_sequencer;
     if ((only == "all") || (only == "disabled")) test_disabled();
     if ((only == "all") || (only == "late_estimate")) test_late_estimate();
     if ((only == "all") || (only == "order")) test_order();
-    if ((only == "all") || (only == "backpressure")) test_backpressure();
     $display("sequencer: %0d passed, %0d failed", tests_passed, tests_failed);
     if (tests_failed != 0) begin
       $error("sequencer unit tests failed");

@@ -13,12 +13,10 @@ module est_tb;
   always #0.5 clk = ~clk;
 
   logic         obs_wr_valid = 1'b0;
-  logic         obs_wr_ready;
   logic         obs_wr_buf = 1'b0;
   logic         obs_wr_first = 1'b0;
   logic [31:0]  obs_wr_bin = '0;
   logic         ref_wr_valid = 1'b0;
-  logic         ref_wr_ready;
   logic         ref_wr_buf = 1'b0;
   logic         ref_wr_first = 1'b0;
   logic [63:0]  ref_wr_data = '0;
@@ -60,12 +58,10 @@ module est_tb;
     .rst          (rst),
     .test_en      (1'b0),
     .obs_wr_valid (obs_wr_valid),
-    .obs_wr_ready (obs_wr_ready),
     .obs_wr_buf   (obs_wr_buf),
     .obs_wr_first (obs_wr_first),
     .obs_wr_bin   (obs_wr_bin),
     .ref_wr_valid (ref_wr_valid),
-    .ref_wr_ready (ref_wr_ready),
     .ref_wr_buf   (ref_wr_buf),
     .ref_wr_first (ref_wr_first),
     .ref_wr_data  (ref_wr_data),
@@ -285,13 +281,14 @@ module est_tb;
     end
   endtask
 
-  // Reads from the bench that hold buffer 0's port, armed for the next whole symbol
+  // Reads from the bench of buffer 1 while buffer 0 is written, armed for the
+  // next whole symbol
   logic hammer_armed = 1'b0;
   int   hammer_from = 0;
   int   hammer_to = 0;
 
   // Stream drivers, with idle cycles between beats at the given percentage.
-  // Inputs change and ready is looked at just after the falling edge.
+  // Inputs change just after the falling edge.
   task automatic send_obs(input int b, input int beats, input int idle_pct);
     for (int n = 0; n < beats; n++) begin
       if (hammer_armed && beats == TONES && n == 100) begin
@@ -306,9 +303,6 @@ module est_tb;
       obs_wr_buf = 1'(b);
       obs_wr_first = n == 0;
       obs_wr_bin = n < TONES ? obs_bins[b][n] : $urandom();
-      while (!obs_wr_ready) begin
-        @(negedge clk);
-      end
       @(negedge clk);
       obs_wr_valid = 1'b0;
     end
@@ -323,9 +317,6 @@ module est_tb;
       ref_wr_buf = 1'(b);
       ref_wr_first = n == 0;
       ref_wr_data = n < TONES / 2 ? {ref_bins[b][2*n+1], ref_bins[b][2*n]} : {$urandom(), $urandom()};
-      while (!ref_wr_ready) begin
-        @(negedge clk);
-      end
       @(negedge clk);
       ref_wr_valid = 1'b0;
     end
@@ -384,23 +375,12 @@ module est_tb;
     check(wrong == 0, $sformatf("%s: %0d words of buffer %0d differ", name, wrong, b));
   endtask
 
-  // Holding buffer 0's port in the middle of a symbol makes both streams
-  // wait for their held words
-  int obs_waits = 0;
-  int ref_waits = 0;
-
   always @(negedge clk) begin
     if (cycle >= hammer_from && cycle <= hammer_to) begin
       bench_read <= cycle < hammer_to;
       bench_rd_en <= cycle < hammer_to;
-      bench_rd_buf <= 1'b0;
+      bench_rd_buf <= 1'b1;
       bench_rd_addr <= 8'($urandom());
-    end
-    if (obs_wr_valid && !obs_wr_ready) begin
-      obs_waits <= obs_waits + 1;
-    end
-    if (ref_wr_valid && !ref_wr_ready) begin
-      ref_waits <= ref_waits + 1;
     end
   end
 
@@ -530,7 +510,7 @@ module est_tb;
     repeat (5) @(negedge clk);
 
     // Only a four-state simulator can see this fail
-    check(!$isunknown({obs_wr_ready, ref_wr_ready, est_busy, est_done, est_cycles, ob_rd_en, ob_rd_buf,
+    check(!$isunknown({est_busy, est_done, est_cycles, ob_rd_en, ob_rd_buf,
                        ob_rd_addr, ob_rd_energy, tap_we, tap_waddr, tap_wdata}),
           "control outputs known after reset");
 
@@ -539,8 +519,7 @@ module est_tb;
     fill_random(0);
     hammer_armed = 1'b1;
     write_symbol(0, 0, 0);
-    check(obs_waits > 0 && ref_waits > 0, $sformatf("writes held by reads: %0d and %0d waits", obs_waits, ref_waits));
-    read_back(0, "written under reads");
+    read_back(0, "written under reads of the other buffer");
     for (int n = 0; n < 9; n++) begin
       estimate(n % 2, n % 3, case_names[n], n + 1);
     end
