@@ -404,6 +404,9 @@ module sequencer (
     end
   end
 
+  // A partner that joins a decided context is dropped from its first beat.
+  // The kill stops only the later beats, and the first would otherwise reach
+  // a buffer that a newer symbol may own, or restart a ring slot's settling.
   always_comb begin
     join_keep[RX] = 1'b1;
     join_keep[LKG] = ~slot_decided_q[join_slot[LKG]];
