@@ -1,4 +1,4 @@
-# Scan chains by location, and the scan enable tree
+# Scan chains by location, lockup latches between clocks, and the scan enable tree
 
 source flow/stage.tcl
 load_stage global_place $sdc_func
@@ -54,6 +54,7 @@ set clock_cache {}
 
 # Scan flops by clock; a synchronizer's first stage travels with its second stage
 set units {}
+set cell_clock {}
 set flop_count 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -70,6 +71,7 @@ foreach inst [$block getInsts] {
         set second [$block findInst [string map {stage1_q stage2_q} $name]]
         if {$second ne "NULL"} { lappend members $second }
     }
+    foreach member $members { dict set cell_clock $member $clock }
     dict lappend units $clock [list {*}[center_of $inst] $members]
 }
 
@@ -100,26 +102,102 @@ proc snake {items rows} {
     return $ordered
 }
 
-# Chains of one clock share its flops in strips of equal count, west to east
+proc distance {item point} {
+    expr {abs([lindex $item 0] - [lindex $point 0]) + abs([lindex $item 1] - [lindex $point 1])}
+}
+
+# Flops of one part of a chain in snake order. Given a start point, the part
+# begins at the flop nearest to it: the snake's two ends lie side by side, so
+# it is cut open there instead. A synchronizer's first stage never ends a
+# part, since it may feed only its second stage.
+proc chain_part {items {start ""}} {
+    set ordered [snake $items $::scan_row_height]
+    if {$start ne ""} {
+        set distances [lmap item $ordered { distance $item $start }]
+        set first [lsearch -exact -real $distances [tcl::mathfunc::min {*}$distances]]
+        set ordered [concat [lrange $ordered $first end] [lrange $ordered 0 [expr {$first - 1}]]]
+    }
+    set flops {}
+    foreach item $ordered {
+        lappend flops {*}[lindex $item 2]
+    }
+    if {[string match *stage1_q* [[lindex $flops end] getName]]} {
+        set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
+    }
+    return $flops
+}
+
+# Units nearest a point, up to a count of flops, and the units left over
+proc take_nearest {pool point count} {
+    set ranked [lsort -real -index 0 [lmap item $pool { list [distance $item $point] $item }]]
+    set taken {}
+    set left {}
+    set total 0
+    foreach entry $ranked {
+        set item [lindex $entry 1]
+        set size [llength [lindex $item 2]]
+        if {$total + $size <= $count} {
+            lappend taken $item
+            incr total $size
+        } else {
+            lappend left $item
+        }
+    }
+    list $taken $left
+}
+
+# Chain lengths: the scan flops shared out as evenly as eight chains allow
+set chain_count [llength $scan_chain_clocks]
+set targets {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    lappend targets [expr {($index + 1) * $flop_count / $chain_count - $index * $flop_count / $chain_count}]
+}
+
+# A chain that starts on another clock takes all of that clock's flops, then a
+# lockup latch beside the last of them, then the main clock's flops nearest to it
+set lockup_master [$db findMaster $scan_lockup_latch]
+set pool [dict get $units $scan_main_clock]
 set chains {}
 foreach clock $functional_clocks {
+    if {$clock eq $scan_main_clock} continue
     set indexes [lsearch -all -exact $scan_chain_clocks $clock]
-    set items [lsort -real -index 0 [dict get $units $clock]]
-    set count [llength $indexes]
-    set total [llength $items]
-    for {set part 0} {$part < $count} {incr part} {
-        set from [expr {$part * $total / $count}]
-        set to [expr {($part + 1) * $total / $count - 1}]
-        set chain {}
-        foreach item [snake [lrange $items $from $to] $scan_row_height] {
-            lappend chain {*}[lindex $item 2]
-        }
-        # Never end on a synchronizer's first stage
-        if {[string match *stage1_q* [[lindex $chain end] getName]]} {
-            set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
-        }
-        dict set chains [lindex $indexes $part] $chain
+    if {[llength $indexes] != 1} { error "scan_stitch: $clock heads [llength $indexes] chains, not one" }
+    set index [lindex $indexes 0]
+    set head [chain_part [dict get $units $clock]]
+    set tail_count [expr {[lindex $targets $index] - [llength $head]}]
+    if {$tail_count < 1} { error "scan_stitch: $clock has [llength $head] flops, more than chain $index holds" }
+
+    set last [lindex $head end]
+    set latch [odb::dbInst_create $block $lockup_master scan_lockup_$index]
+    $latch setLocation [[$last getBBox] xMax] [[$last getBBox] yMin]
+    $latch setPlacementStatus PLACED
+    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    dict set cell_clock $latch $clock
+
+    set end_point [center_of $last]
+    lassign [take_nearest $pool $end_point $tail_count] taken pool
+    dict set chains $index [list {*}$head $latch {*}[chain_part $taken $end_point]]
+}
+
+# The main clock's other flops in strips west to east, one a chain, each cut
+# where the running count reaches the running target
+set items [lsort -real -index 0 $pool]
+set main_indexes [lsearch -all -exact $scan_chain_clocks $scan_main_clock]
+set next 0
+set taken 0
+set goal 0
+foreach index $main_indexes {
+    incr goal [lindex $targets $index]
+    set part {}
+    while {$next < [llength $items]} {
+        set item [lindex $items $next]
+        set size [llength [lindex $item 2]]
+        if {$taken + $size > $goal && $index != [lindex $main_indexes end]} break
+        lappend part $item
+        incr taken $size
+        incr next
     }
+    dict set chains $index [chain_part $part]
 }
 
 # Port buffers on the scan ports, placed at their pins
@@ -138,8 +216,11 @@ proc add_buffer {name location} {
 
 set report [open $build_dir/scan_chains.tsv w]
 puts $report "chain\tposition\tclock\tinstance"
+set stitched 0
 dict for {index chain} [lsort -stride 2 -integer $chains] {
     set clock [lindex $scan_chain_clocks $index]
+    set flops [lmap cell $chain { expr {[$cell getMaster] eq $lockup_master ? [continue] : $cell} }]
+    incr stitched [llength $flops]
 
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set in_net [$scan_in getNet]
@@ -153,11 +234,17 @@ dict for {index chain} [lsort -stride 2 -integer $chains] {
     [$in_buffer findITerm Y] connect $link
 
     set position 0
-    foreach flop $chain {
-        [$flop findITerm SI] disconnect
-        [$flop findITerm SI] connect $link
-        set link [[$flop findITerm QN] getNet]
-        puts $report "$index\t$position\t$clock\t[string map {. /} [$flop getName]]"
+    foreach cell $chain {
+        if {[$cell getMaster] eq $lockup_master} {
+            [$cell findITerm D] connect $link
+            set link [odb::dbNet_create $block scan_lockup_q_$index]
+            [$cell findITerm Q] connect $link
+        } else {
+            [$cell findITerm SI] disconnect
+            [$cell findITerm SI] connect $link
+            set link [[$cell findITerm QN] getNet]
+        }
+        puts $report "$index\t$position\t[dict get $cell_clock $cell]\t[string map {. /} [$cell getName]]"
         incr position
     }
 
@@ -187,10 +274,12 @@ dict for {index chain} [lsort -stride 2 -integer $chains] {
     [$out_buffer findITerm Y] connect $out_net
     $scan_out connect $out_net
 
-    puts [format "scan_stitch: chain %d on %-8s %5d flops, first %s, last %s" $index $clock [llength $chain] \
-        [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    set latches [lmap cell $chain { expr {[$cell getMaster] eq $lockup_master ? [$cell getName] : [continue]} }]
+    puts [format "scan_stitch: chain %d from %-8s %5d flops%s, first %s, last %s" $index $clock [llength $flops] \
+        [expr {[llength $latches] ? ", through [join $latches {, }]" : ""}] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
 close $report
+if {$stitched != $flop_count} { error "scan_stitch: $stitched of $flop_count scan flops on the chains" }
 puts "scan_stitch: $flop_count scan flops on [dict size $chains] chains"
 
 # Scan enable tree: the buffers that placement put on scan_en go, and the
