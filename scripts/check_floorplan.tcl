@@ -274,7 +274,7 @@ proc clock_ports {net} {
 set clock_cache {}
 
 # Scan loads behind a net, through buffers and inverters: {pin TERM inverted}
-# for each SI pin, and {port TERM inverted} for the chain's scan output
+# for each SI pin or latch input, and {port TERM inverted} for the chain's scan output
 proc scan_loads {net index} {
     set found {}
     set pending [list $net 0]
@@ -286,7 +286,8 @@ proc scan_loads {net index} {
         foreach term [$net getITerms] {
             if {![$term isInputSignal]} continue
             set master [[[$term getInst] getMaster] getName]
-            if {[[$term getMTerm] getName] eq "SI"} {
+            set pin [[$term getMTerm] getName]
+            if {$pin eq "SI" || ([string match {D[HL]Lx*} $master] && $pin eq "D")} {
                 lappend found [list pin $term $inverted]
             } elseif {[string match BUF* $master] || [string match INV* $master]} {
                 set output [[[$term getInst] findITerm Y] getNet]
@@ -297,8 +298,19 @@ proc scan_loads {net index} {
     return $found
 }
 
+proc center_distance {a b} {
+    lassign [box_of $a] ax1 ay1 ax2 ay2
+    lassign [box_of $b] bx1 by1 bx2 by2
+    um [expr {(abs($ax1 + $ax2 - $bx1 - $bx2) + abs($ay1 + $ay2 - $by1 - $by2)) / 2}]
+}
+
+# A chain may change clock only through a lockup latch clocked from the net of
+# the flop before it, and placed within this distance of that flop (um)
+set lockup_reach 10.0
+
 set scan_flops [lmap inst [$block getInsts] { expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]
 set seen {}
+set latch_count 0
 set chain_count [llength $scan_chain_clocks]
 set lengths {}
 for {set index 0} {$index < $chain_count} {incr index} {
@@ -309,7 +321,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set length 0
     set inversions 0
     set last ""
+    set latch ""
     set clocks {}
+    set crossings {}
     set ended 0
     while {$net ne "NULL"} {
         set loads [scan_loads $net $index]
@@ -324,32 +338,74 @@ for {set index 0} {$index < $chain_count} {incr index} {
             break
         }
         set inst [$load getInst]
+        set name [$inst getName]
         if {[dict exists $seen $inst]} {
-            lappend faults "[$inst getName] is on two chains"
+            lappend faults "$name is on two chains"
             break
         }
         dict set seen $inst $index
-        lappend clocks {*}[clock_ports [[$inst findITerm CLK] getNet]]
+        set cell_clock [clock_ports [[$inst findITerm CLK] getNet]]
+
+        if {[[$load getMTerm] getName] eq "D"} {
+            incr latch_count
+            set master [[$inst getMaster] getName]
+            if {$master ne $scan_lockup_latch} { lappend faults "latch $name is a $master, planned $scan_lockup_latch" }
+            if {$last eq "" || $latch ne ""} {
+                lappend faults "latch $name follows no flop"
+            } else {
+                if {[[$inst findITerm CLK] getNet] ne [[$last findITerm CLK] getNet]} {
+                    lappend faults "latch $name is clocked by $cell_clock, not by the clock net of [$last getName]"
+                }
+                set reach [center_distance $inst $last]
+                if {$reach > $lockup_reach} { lappend faults [format "latch %s is %.1f um from [$last getName]" $name $reach] }
+                if {[string match *stage1_q* [$last getName]]} { lappend faults "synchronizer stage [$last getName] feeds latch $name" }
+            }
+            set latch $inst
+            set net [[$inst findITerm Q] getNet]
+            continue
+        }
+
+        set previous [lindex $clocks end]
+        if {$latch ne ""} {
+            if {$cell_clock eq $previous} {
+                lappend faults "latch [$latch getName] between flops of $previous"
+            } elseif {[clock_ports [[$latch findITerm CLK] getNet]] ne $previous} {
+                lappend faults "latch [$latch getName] is not clocked by the launching side $previous"
+            } else {
+                lappend crossings "$previous to $cell_clock through [$latch getName]"
+            }
+        } elseif {$previous ne "" && $cell_clock ne $previous} {
+            lappend faults "$previous to $cell_clock at $name without a lockup latch"
+        }
+        lappend clocks $cell_clock
+        set latch ""
         set last $inst
         incr length
         incr inversions
         set net [[$inst findITerm QN] getNet]
     }
     if {!$ended} { lappend faults "does not reach scan_out\[$index\]" }
-    set clocks [lsort -unique $clocks]
-    if {$clocks ne [list $clock]} { lappend faults "clocks {$clocks}, planned $clock" }
+    if {$latch ne ""} { lappend faults "ends on latch [$latch getName]" }
+    if {[lindex $clocks 0] ne $clock} { lappend faults "starts on [lindex $clocks 0], planned $clock" }
+    if {[lindex $clocks end] ne $scan_main_clock} { lappend faults "ends on [lindex $clocks end], planned $scan_main_clock" }
     if {$last ne "" && [string match *stage1_q* [$last getName]]} { lappend faults "ends on the synchronizer stage [$last getName]" }
     lappend lengths $length
+    set route [expr {[llength $crossings] ? ", [join $crossings {, }]" : ""}]
     result chain [expr {![llength $faults] && $length > 0}] \
-        "$index on $clock: $length flops, [expr {$inversions % 2 ? "inverting" : "not inverting"}] end to end[expr {[llength $faults] ? ": [join $faults {, }]" : ""}]"
+        "$index from $clock: $length flops, [expr {$inversions % 2 ? "inverting" : "not inverting"}] end to end$route[expr {[llength $faults] ? ": [join $faults {, }]" : ""}]"
 }
-set off_chain [expr {[llength $scan_flops] - [dict size $seen]}]
-result chain_cover [expr {$off_chain == 0}] "[dict size $seen] of [llength $scan_flops] scan flops on the $chain_count chains"
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+result chain_balance [expr {$spread <= $scan_balance_tolerance}] \
+    "$chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, spread $spread (limit $scan_balance_tolerance)"
+set on_chains [expr {[dict size $seen] - $latch_count}]
+set off_chain [expr {[llength $scan_flops] - $on_chains}]
+result chain_cover [expr {$off_chain == 0}] "$on_chains of [llength $scan_flops] scan flops and $latch_count lockup latches on the $chain_count chains"
 set plain [lmap inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    expr {[[$inst getMaster] isSequential] && ![string match SDF* $master] && ![string match ICG* $master] && ![string match DFFASR* $master] ? [$inst getName] : [continue]}
+    expr {[[$inst getMaster] isSequential] && ![string match SDF* $master] && ![string match ICG* $master] &&
+          ![string match DFFASR* $master] && ![dict exists $seen $inst] ? [$inst getName] : [continue]}
 }]
-result chain_flops [expr {![llength $plain]}] "[llength $plain] flops neither scan nor reset synchronizer [lrange $plain 0 3]"
+result chain_flops [expr {![llength $plain]}] "[llength $plain] flops or latches neither scan, lockup nor reset synchronizer [lrange $plain 0 3]"
 
 # Scan enable: every scan flop's SE behind buffers from the port, fanout bounded
 set enable_faults 0
