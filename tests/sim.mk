@@ -14,7 +14,7 @@ SCAN_DIR      := $(SIM_BUILD)/scan
 scan-sim: $(PLACED).odb
 	@mkdir -p $(SCAN_DIR)
 	@python3 tests/scan/chain_table.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
-	  --out $(SCAN_DIR)/scan_chains.svh > $(SCAN_DIR)/chain_table.log
+	  --out $(SCAN_DIR)/scan_chains.svh > $(SCAN_DIR)/chain_table.log || { echo "SCAN FAIL (chain table)"; exit 1; }
 	@python3 tests/scan/vt_cells.py --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/vt_cells.v $(KIT_CELL_MODELS) > /dev/null
 	@start=$$(date +%s.%N); \
 	$(SIM) $(SIM_FLAGS) $(SIM_NETLIST_FLAGS) --top scan_shift_tb --timescale 1ns/1ps -I$(SCAN_DIR) \

@@ -116,11 +116,11 @@ module scan_shift_tb;
       good = matching_bits(chain, CHAIN_LENGTH[chain], CHAIN_INVERTS[chain]);
       verdict = good == PATTERN_LENGTH ? "PASS" : "FAIL";
       clock = CHAIN_CLOCK[chain];
-      while (clock.len() < 8) begin
+      while (clock.len() < 16) begin
         clock = {clock, " "};
       end
-      $display("chain %0d  %s  %5d flops  %5d inversions  %4d of %0d bits  %s", chain, clock,
-               CHAIN_LENGTH[chain], CHAIN_INVERSIONS[chain], good, PATTERN_LENGTH, verdict);
+      $display("chain %0d  %s  %5d flops  %0d latches  %5d inversions  %4d of %0d bits  %s", chain, clock,
+               CHAIN_LENGTH[chain], CHAIN_LATCHES[chain], CHAIN_INVERSIONS[chain], good, PATTERN_LENGTH, verdict);
       if (good != PATTERN_LENGTH) begin
         int found;
         found = 0;
