@@ -65,9 +65,15 @@ from = ["rst_core_n", "rst_fe_n", "rst_apb_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into reset_sync chains of the domains that it clears"
 
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "chains 6 and 7 pass from clk_fe and clk_apb flops to clk_core flops through a latch that is transparent while the launching clock is low, so the bit launched in shift waits half a scan_clk period for the capturing tree; the latch feeds only a scan input, which scan_en = 0 holds off in func"
+
 # Scan is added by the layout flow: flops swapped and stitched, scan_out rewired
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and the scan enable tree are added after synthesis, and the RTL ties scan_out low"
+reason = "scan flops, chains, their lockup latches and the scan enable tree are added after synthesis, and the RTL ties scan_out low"
