@@ -41,3 +41,36 @@ Test
 
 Eight scan chains run from scan_in[7:0] to scan_out[7:0], shifted by
 scan_clk with scan_mode = 1 and scan_en = 1. Both are 0 in functional mode.
+A shift loads or unloads every chain in 1,297 scan_clk cycles.
+
+.. list-table:: Chains of run scan1, the placed design of the present RTL
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Clocks, from scan_in
+     - Inverts end to end
+   * - 0, 2, 4
+     - 1,296
+     - clk_core
+     - no
+   * - 1, 3, 5
+     - 1,297
+     - clk_core
+     - yes
+   * - 6
+     - 1,296
+     - clk_fe, then clk_core through a lockup latch
+     - no
+   * - 7
+     - 1,297
+     - clk_apb, then clk_core through a lockup latch
+     - yes
+
+Every scan flop has only an inverting output, so a chain of an odd number
+of flops returns the bits inverted. The lengths and inversions follow the
+layout, and ``build/flow/scan_chains.tsv`` lists each chain's flops and
+latches in shift order for the pattern generator. In functional mode each
+scan port is timed against the clock of the flop at its end of the chain:
+scan_in[6] on clk_fe, scan_in[7] on clk_apb, and every other scan port on
+clk_core.

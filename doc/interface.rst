@@ -68,7 +68,8 @@ skid buffer, so tready comes from a register too.
      - north
      - scan_clk
      - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - half the period in func, 5 ns in shift
+     - in func half the period of the clock at the port's end of its
+       chain, 5 ns in shift
 
 In shift mode every port is held to 5 ns each way against scan_clk.
 scan_mode and scan_en are 0 in functional mode.

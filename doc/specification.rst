@@ -514,6 +514,109 @@ Every crossing is bounded by set_max_delay of one clk_core period
 (888.889 ps) with its hold check false. No clock group or blanket false path
 hides a crossing.
 
+Scan
+----
+
+Every flop outside the reset synchronizers becomes a scan flop of the same
+strength and Vt (the kit's SDFH cells) once the floorplan is made. Eight chains run from
+scan_in[7:0] to scan_out[7:0], shifted by scan_clk with scan_mode = 1 and
+scan_en = 1. They are stitched by location after the first global
+placement. Within its area each chain runs as a snake, down the west half
+in rows of 5.4 um and back up the east half, so that both of its ends lie
+toward the north edge with the test pins. scan_en has a buffer tree of its
+own, at most 24 loads a buffer, built from its sinks at the same step.
+
+The chains share the scan flops evenly, so a full shift takes as many
+scan_clk cycles as the longest chain holds flops. Only clk_core has enough
+flops to fill chains of its own. clk_fe has 214 and clk_apb 433, and chains
+of those alone would leave the clk_core chains at 1,625 flops each. Chain 6
+therefore starts with every clk_fe flop and chain 7 with every clk_apb
+flop. Each passes through a lockup latch and goes on into the clk_core
+flops nearest to where its first part ends. Chains 0 to 5 share the rest of
+clk_core in strips from west to east. A synchronizer's first stage may feed
+only its second stage, so it never ends a chain or a chain's first part.
+
+.. list-table:: Chains of run scan1, the placed design of the present RTL
+   :header-rows: 1
+
+   * - Chain
+     - From scan_in
+     - Lockup latch
+     - Then, to scan_out
+     - Flops
+   * - 0 to 5
+     - clk_core
+     -
+     -
+     - 1,296 or 1,297 each
+   * - 6
+     - 214 clk_fe flops
+     - ``scan_lockup_6``, on clk_fe
+     - 1,082 clk_core flops
+     - 1,296
+   * - 7
+     - 433 clk_apb flops
+     - ``scan_lockup_7``, on clk_apb
+     - 864 clk_core flops
+     - 1,297
+
+Run scan1 holds 10,372 scan flops, so a shift takes 1,297 cycles, where one
+chain per clock took 1,625. The chains may differ by at most 4 flops: one
+for the rounding of the total over eight chains, and the rest because a
+synchronizer's two stages stay together where a chain is cut.
+
+A chain changes clock only through a lockup latch. The latch is the kit's
+DLLx1, which is transparent while its clock is low. It is clocked from the
+same net as the flop before it (the launching side) and placed beside that
+flop. In shift all three trees carry scan_clk, but with different insertion
+delays. Without the latch, a capturing clk_core flop whose clock arrives
+later than the launching flop's clock-to-output would take the new bit in
+the same edge, and the chain would lose a bit. The latch is closed while
+scan_clk is high, so the bit launched at a rising edge leaves it only at
+the following falling edge, half a period (5 ns) later. The capturing flop
+takes it at the next rising edge. Hold into the capturing flop thus has
+half a period of margin, setup keeps half a period, and the latch adds no
+shift cycle.
+
+On the clock tree of run scan1, clk_core reached the capturing flops in
+shift 14.5 ps (chain 6) and 25.4 ps (chain 7) after the launching side at
+SS, and 6.1 and 20.6 ps after it at FF. Through the latches the slacks
+against scan_clk were:
+
+.. list-table:: Lockup latch slack in shift, run scan1 after the tree
+   :header-rows: 1
+
+   * - Path
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - Chain 6, clk_fe flop to latch
+     - 4,602.6 ps
+     - 83.9 ps
+     - 4,644.6 ps
+     - 35.9 ps
+   * - Chain 6, latch to clk_core flop
+     - 4,580.9 ps
+     - 4,996.5 ps
+     - 4,643.1 ps
+     - 4,978.8 ps
+   * - Chain 7, clk_apb flop to latch
+     - 4,587.8 ps
+     - 96.1 ps
+     - 4,636.1 ps
+     - 42.4 ps
+   * - Chain 7, latch to clk_core flop
+     - 4,594.4 ps
+     - 4,984.1 ps
+     - 4,660.6 ps
+     - 4,962.0 ps
+
+In functional mode scan_en = 0, so no flop loads its SI and nothing that a
+latch holds reaches the design. The latch's own timing paths run to a
+clk_core SI pin and are bounded like every other crossing, by one clk_core
+period.
+
 Timing plan
 -----------
 
