@@ -171,13 +171,22 @@ Test
 Scan shift runs on scan_clk at 100 MHz with scan_mode = 1 and scan_en = 1
 held for the whole shift. With scan_mode = 1 every root multiplexer passes
 scan_clk, so the functional clocks are ignored, and every clock gate is
-open. Each chain stays within the registers of one functional clock and
-runs from scan_in[n] to scan_out[n]. The chains are being rebalanced, so
-their lengths come from the build.
+open. Each chain runs from scan_in[n] to scan_out[n]. Chains 0 to 5 hold
+clk_core registers only. Chain 6 starts with every clk_fe register and
+chain 7 with every clk_apb register, and each then passes a lockup latch
+and goes on through clk_core registers, so all eight chains are within a
+few flops of the same length.
 
 .. include:: integration_figures.rst
    :start-after: .. part chains
    :end-before: .. end chains
+
+Every scan flop has only an inverting output, so a chain of an odd number
+of flops returns the bits inverted. ``build/flow/scan_chains.tsv`` lists
+each chain's flops and latches in shift order for the pattern generator.
+In functional mode each scan port is timed against the clock of the flop
+at its end of the chain: scan_in[6] on clk_fe, scan_in[7] on clk_apb, and
+every other scan port on clk_core.
 
 The twelve flops of the six reset synchronizers are the only registers off
 the chains. In scan mode each synchronizer passes its reset pin straight
