@@ -4,8 +4,10 @@ Design review
 The plan was read before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported only faults that a
 failing case showed. A second reading of the plan added six cases (S1 to
-S6). The table keeps each finding, what was done about it, and the test or
-run that covers it.
+S6). After the first signed-off layout (run r06), a reading of the RTL,
+constraints, flow scripts, run records and bench notes added seven more
+(I1 to I7). The table keeps each finding, what was done about it, and the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +149,70 @@ run that covers it.
        means disabled with no symbol left that will read the kernel
        memory.
      - bench ``test=kernel``
+   * - I1
+     - The outline was fixed only by the floorplan settings, so a later
+       floorplan could change the die that the integration notes and the
+       SoC's placement rest on.
+     - low
+     - The die area joins the limits (44,231 to 44,232 um2, the
+       257.58 x 171.72 um die of every run).
+     - sign-off goals, run r07
+   * - I2
+     - Logic that never acts: the undecided factor of the observation and
+       reference join terms, the second entry of each framer's output
+       queue and the writers' ready signals never changed an output, and
+       the argument for it rested on proofs that are not kept.
+     - low
+     - Taken out of the RTL. Assertions in the sequencer, ring_ctrl and
+       obsref_buf check in every bench run that a decided context never
+       holds a buffer and that no packer completes a word while its last
+       word is still held. The buffer term of the reference join stays,
+       because a late reference's first beat would otherwise replace the
+       energy of a newer symbol's buffer.
+     - bench ``test=partner`` (late partners into the next symbol's
+       buffer), mutants and coverage run mut5
+   * - I3
+     - Chains 0 to 5 held 1,618 to 1,625 clk_core flops, chain 6 the 214
+       clk_fe flops and chain 7 the 433 clk_apb flops, so every shift took
+       1,625 cycles where balanced chains need about 1,300.
+     - medium
+     - Chains 6 and 7 start with the clk_fe and clk_apb flops and go on
+       into clk_core through a lockup latch clocked by the launching side.
+       All eight chains hold 1,266 flops.
+     - floorplan check (chain balance and latches), scan shift
+       simulation, shift timing of run r07
+   * - I4
+     - The project's own checks (floorplan check, clock report, cell mix,
+       scan shift and reset simulations) had been seen to fail only on
+       scratch copies that were not kept.
+     - medium
+     - Each has a planted fault in the sign-off configuration, which must
+       make it fail and print its message.
+     - sign-off faults check, runs r07 and the release run
+   * - I5
+     - The skew schedule named a pin and a slack, not the path that needs
+       each offset, nor its arrivals at the fast corner, where the offsets
+       move hold trouble.
+     - medium
+     - The clock report writes the schedule from the databases: the worst
+       path behind each offset with its check and corner, its slack on the
+       placed database without the offset and on the routed one with it,
+       and the planned and achieved arrivals at SS and FF.
+     - ``make clock-report``, run r07
+   * - I6
+     - The hand-off timing models were not compared with the routed block,
+       so a model written from the wrong database or with the driving cell
+       counted in would reach the SoC unnoticed.
+     - medium
+     - ``make handoff`` compares each corner's Liberty with the block's own
+       port timing on extracted parasitics (within 2 ps) and the LEF with
+       the DEF.
+     - ``make handoff``, run r07
+   * - I7
+     - The hand-off LEF obstructed every layer over the whole outline, the
+       monitor's keep-out included, so the SoC could not place or wire the
+       monitor under the block.
+     - medium
+     - The LEF leaves the keep-out open below M5, where the block has no
+       shape, and the LEF check fails a LEF that covers it.
+     - ``make handoff``, run r07
