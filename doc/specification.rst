@@ -612,14 +612,14 @@ own, at most 24 loads a buffer, built from its sinks at the same step.
 The chains share the scan flops evenly, so a full shift takes as many
 scan_clk cycles as the longest chain holds flops. Only clk_core has enough
 flops to fill chains of its own. clk_fe has 214 and clk_apb 433, and chains
-of those alone would leave the clk_core chains at 1,625 flops each. Chain 6
+of those alone would leave the clk_core chains at 1,581 flops each. Chain 6
 therefore starts with every clk_fe flop and chain 7 with every clk_apb
 flop. Each passes through a lockup latch and goes on into the clk_core
 flops nearest to where its first part ends. Chains 0 to 5 share the rest of
 clk_core in strips from west to east. A synchronizer's first stage may feed
 only its second stage, so it never ends a chain or a chain's first part.
 
-.. list-table:: Chains of run scan1, the placed design of the present RTL
+.. list-table:: Chains of run r07
    :header-rows: 1
 
    * - Chain
@@ -631,20 +631,21 @@ only its second stage, so it never ends a chain or a chain's first part.
      - clk_core
      -
      -
-     - 1,296 or 1,297 each
+     - 1,266 each
    * - 6
      - 214 clk_fe flops
      - ``scan_lockup_6``, on clk_fe
-     - 1,082 clk_core flops
-     - 1,296
+     - 1,052 clk_core flops
+     - 1,266
    * - 7
      - 433 clk_apb flops
      - ``scan_lockup_7``, on clk_apb
-     - 864 clk_core flops
-     - 1,297
+     - 833 clk_core flops
+     - 1,266
 
-Run scan1 holds 10,372 scan flops, so a shift takes 1,297 cycles, where one
-chain per clock took 1,625. The chains may differ by at most 4 flops: one
+Run r07 holds 10,128 scan flops, so a shift takes 1,266 cycles. One chain
+per clock would have taken 1,581 (and took 1,625 before the framers lost
+their second queue entry). The chains may differ by at most 4 flops: one
 for the rounding of the total over eight chains, and the rest because a
 synchronizer's two stages stay together where a chain is cut.
 
