@@ -22,8 +22,10 @@ set clock_root_muxes {clk_core u_core_clk_mux clk_fe u_fe_clk_mux clk_apb u_apb_
 # 50 ps hold at FF without hold buffers and keep over 140 ps of setup at SS.
 # The kernel and tap memories on the east edge and the observation FIFO lie
 # far from the root, where the tree reaches them only later, so they take
-# less. The FIFOs' write clocks stay at the mean of clk_fe, whose root lies
-# north of them and whose tree is short.
+# less. The FIFOs' write clocks are not scheduled: they are hung as near the
+# mean of clk_fe as the tree allows and count as clk_fe sinks against the
+# skew limit. The tree's leaves by the observation FIFO arrive at the mean,
+# so the pin's own buffer leaves it about 30 ps late.
 set macro_clock_offsets {
     u_ring/u_ring_bank0/u_macro/clk     clk_core 60
     u_ring/u_ring_bank1/u_macro/clk     clk_core 50
@@ -45,9 +47,11 @@ set macro_tap_buffer BUFx12f_ASAP7_75t_SL
 set macro_far_buffer BUFx16f_ASAP7_75t_SL
 set macro_single_reach 40.0
 set macro_repeater_step 90.0
-# Longer chains were timed up to 45 ps slower on placement estimates than
-# once routed and extracted, so taps stay within two stages
-set macro_max_stages 2
+# Longer chains are timed slower on placement estimates than once routed
+# and extracted, so they come out early, which the routed trim mends with
+# delay. Within two stages the kernel memory in the north-east corner found
+# no trunk net earlier than the mean; three reach one.
+set macro_max_stages 3
 set macro_tap_trials 3
 # A try that lands this near the plan (ps) ends the search for its pin
 set macro_tap_tolerance 3.0
