@@ -155,6 +155,7 @@ if {[string match final_* $session]} {
 
         # Scheduled pins of this clock
         set latest $late
+        set unscheduled_arrivals {}
         dict for {path entry} $scheduled {
             lassign $entry pin_clock plan
             if {$pin_clock ne $clock} continue
@@ -168,6 +169,12 @@ if {[string match final_* $session]} {
             lappend rows [join [list arrival $path [format %.1f $arrival]] \t]
             puts [format "clock_report: %-8s %s %-36s arrival %6.1f ps, %6.1f ps before the mean (plan %.0f at SS)" \
                 $clock $corner $path $arrival $offset $plan]
+            # A pin held at the mean has no offset of its own and counts as
+            # one more sink of its clock, against the skew limit
+            if {$plan == 0} {
+                lappend unscheduled_arrivals $arrival
+                continue
+            }
             verdict [expr {abs($offset) <= $offset_limit}] "offset $path $corner" [format "%.1f ps, limit %.0f" $offset $offset_limit]
             if {$corner eq "SS"} {
                 verdict [expr {abs($offset - $plan) <= $plan_tolerance}] "plan $path" \
@@ -178,6 +185,10 @@ if {[string match final_* $session]} {
         puts [format "clock_report: %-8s %s mean %6.1f ps, registers %6.1f to %6.1f ps, skew %5.1f ps, insertion %6.1f ps" \
             $clock $corner $mean $early $late [expr {$late - $early}] $latest]
         verdict [expr {$late - $early <= $skew_limit}] "skew $clock $corner" [format "%.1f ps, limit %.0f" [expr {$late - $early}] $skew_limit]
+        if {[llength $unscheduled_arrivals]} {
+            set spread [expr {max($late, [tcl::mathfunc::max {*}$unscheduled_arrivals]) - min($early, [tcl::mathfunc::min {*}$unscheduled_arrivals])}]
+            verdict [expr {$spread <= $skew_limit}] "skew $clock $corner with unscheduled macro pins" [format "%.1f ps, limit %.0f" $spread $skew_limit]
+        }
         if {$clock eq "clk_core" && $corner eq "SS"} {
             verdict [expr {$latest <= $insertion_limit}] "insertion $clock $corner" [format "%.1f ps, limit %.0f" $latest $insertion_limit]
         }
