@@ -105,7 +105,7 @@ needs = ["build/flow/final.odb"]
 name = "scan_flop_bypassed"
 build = "tclsh tests/faults/bypass_scan_flop.tcl"
 command = "make -o build/flow/detail_place.odb scan-sim"
-says = "chain 0  pattern found after"
+says = "SCAN FAIL (chain table)"
 needs = ["build/flow/detail_place.v"]
 
 # The reset simulation runs once clean and once with the fault, about four
