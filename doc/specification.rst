@@ -736,6 +736,14 @@ candidates are the macros' clock pins, up to 100 ps early, which also
 gives the 50 ps of hold that fakeram inputs need. Each offset is listed in
 the skew schedule with its planned and achieved arrival.
 
+The two FIFO macros' write clocks are not scheduled. They are hung on the
+clk_fe tree as near its mean arrival as the tree allows, and count as
+clk_fe sinks against the same 80 ps skew limit. In run r07 the observation
+FIFO's write clock lands about 30 ps after the clk_fe mean, because the
+leaves beside that FIFO arrive at the mean and the pin's own buffer adds
+its delay. That costs 30 ps of hold on the FIFO's write inputs at a clock
+period of 2 ns, which the hold repair covers.
+
 Floorplan
 ---------
 
