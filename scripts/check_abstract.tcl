@@ -22,10 +22,9 @@ set interfaces {
     fe_streams   clk_fe   {rx_tvalid rx_tdata[*] rx_tlast rx_tuser[*] rx_tready
                            obs_tvalid obs_tdata[*] obs_tlast obs_tuser[*] obs_tready}
     apb          clk_apb  {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_prdata[*] apb_pready apb_pslverr irq}
-    scan_core    clk_core {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
-                           scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}
-    scan_fe      clk_fe   {scan_in[6] scan_out[6]}
-    scan_apb     clk_apb  {scan_in[7] scan_out[7]}
+    scan_core    clk_core {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_out[*]}
+    scan_fe      clk_fe   {scan_in[6]}
+    scan_apb     clk_apb  {scan_in[7]}
 }
 
 # Every port against its clock's edge at the clock port: inputs and outputs
