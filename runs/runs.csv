@@ -12,3 +12,4 @@ r05,2026-12-23,b3865c3,signoff,27.7,0,3456.3,10.2,5,2,8997.6,"new power grid: ir
 r06,2026-12-23,e9d8987,signoff,26.8,0,3464.0,10.2,5,0,8997.9,"signals routed from M2 up: no M1 wire; whole sign-off with --record: SIGNOFF PASS, 28 passed; ir 1.59% VDD, 1.28% VSS; hold buffers 3.72%, SLVT 10.37%, insertion 280.2 ps, every offset within 3.8 ps of plan"
 scan1,2026-12-23,b87e9f3,cts_repair,25.2,0,3453.7,8.0,,,8899,"chains balanced at 1,296/1,297 flops (was up to 1,625) with lockup latches scan_lockup_6 and scan_lockup_7; placed checks, scan-sim, equiv and early passed; latch hold in shift at least 35.9 ps (FF); not routed"
 mut5,2026-12-23,cb3a95c,mutants,,,,,,,,"simplified RTL with the late-partner bench: 30 of 30 and 20 of 20 caught, no survivor; lines 99.7%, branches 99.3%; bench 12 of 12, latency 13516, symbol_cycles 7964"
+r07a,2026-12-23,ec86bf4,finish,22.2,0,3578.0,8.2,4,,8605.7,"simplified RTL (49,837 cells) and balanced chains of 1,266 flops with two lockup latches; routed clean; clock report failed two pins: kernel memory 2 ps late against a 25 ps plan (no trunk net within two stages early enough), observation FIFO write clock 31 ps after the clk_fe mean"
