@@ -89,10 +89,10 @@ CLOCK_SESSIONS   := placed_SS placed_FF final_SS final_TT final_FF
 CLOCK_DIR        := $(REPORTS)/clock
 CLOCK_REPORT_RUN ?= unrecorded
 
-$(CLOCK_DIR)/placed_%.tsv: $(BUILD)/detail_place.odb scripts/clock_report.tcl
+$(CLOCK_DIR)/placed_%.tsv: $(BUILD)/detail_place.odb scripts/clock_report.tcl $(BACKEND_COMMON)
 	@mkdir -p $(CLOCK_DIR)
 	@CLOCK_REPORT_SESSION=placed_$* $(LAYOUT) scripts/clock_report.tcl > $(CLOCK_DIR)/placed_$*.log 2>&1 || { tail -n 30 $(CLOCK_DIR)/placed_$*.log; exit 1; }
-$(CLOCK_DIR)/final_%.tsv: $(BUILD)/final.odb scripts/clock_report.tcl $(CLOCK_DIR)/placed_SS.tsv $(CLOCK_DIR)/placed_FF.tsv
+$(CLOCK_DIR)/final_%.tsv: $(BUILD)/final.odb scripts/clock_report.tcl $(BACKEND_COMMON) $(CLOCK_DIR)/placed_SS.tsv $(CLOCK_DIR)/placed_FF.tsv
 	@mkdir -p $(CLOCK_DIR)
 	@CLOCK_REPORT_SESSION=final_$* $(LAYOUT) scripts/clock_report.tcl > $(CLOCK_DIR)/final_$*.log 2>&1 || { tail -n 30 $(CLOCK_DIR)/final_$*.log; exit 1; }
 
