@@ -32,7 +32,7 @@ def need(value, what):
 
 def read_columns(path, delimiter, columns):
     with open(path, newline="") as stream:
-        reader = csv.DictReader(stream, delimiter=delimiter)
+        reader = csv.DictReader((line for line in stream if not line.startswith("#")), delimiter=delimiter)
         absent = [column for column in columns if column not in (reader.fieldnames or [])]
         if absent:
             raise Missing(f"{path} has no column {', '.join(absent)}")
@@ -98,23 +98,25 @@ def signoff_port_lines(run, report):
 
 
 # Clock insertion and scheduled offsets
-def clock_tables(run, log_path, schedule_path, report):
+def clock_tables(run, log_paths, schedule_path, report):
     summary = {}
     offsets = collections.defaultdict(dict)
     summary_line = re.compile(r"clock_report: (\S+)\s+(SS|TT|FF) mean\s+([-0-9.]+) ps, registers\s+([-0-9.]+) to\s+([-0-9.]+) ps,"
                               r" skew\s+([-0-9.]+) ps, insertion\s+([-0-9.]+) ps")
     offset_line = re.compile(r"clock_report: (\S+)\s+(SS|TT|FF) (\S+)\s+arrival\s+([-0-9.]+) ps,\s+([-0-9.]+) ps before the mean")
-    with open(log_path) as stream:
-        for line in stream:
-            match = summary_line.match(line)
-            if match:
-                clock, corner = match.group(1), match.group(2)
-                summary[(clock, corner)] = [float(value) for value in match.groups()[2:]]
-                continue
-            match = offset_line.match(line)
-            if match:
-                clock, corner, pin, arrival, offset = match.groups()
-                offsets[pin][corner] = float(offset)
+    log_path = " and ".join(log_paths)
+    for path in log_paths:
+        with open(path) as stream:
+            for line in stream:
+                match = summary_line.match(line)
+                if match:
+                    clock, corner = match.group(1), match.group(2)
+                    summary[(clock, corner)] = [float(value) for value in match.groups()[2:]]
+                    continue
+                match = offset_line.match(line)
+                if match:
+                    clock, corner, pin, arrival, offset = match.groups()
+                    offsets[pin][corner] = float(offset)
 
     body = []
     for clock in CLOCKS:
@@ -140,7 +142,7 @@ def clock_tables(run, log_path, schedule_path, report):
             value = need(offsets.get(pin, {}).get(corner), f"{log_path}: offset of {pin} at {corner}")
             cells.append(f"{value:.1f}")
         body.append(cells)
-    lines += table(f"Scheduled macro clock pins, ps before the mean arrival (run {run})",
+    lines += table(f"Macro clock pins, ps before the mean arrival; a plan of 0 is unscheduled (run {run})",
                    ["Pin", "Clock", "Plan (SS)", "SS", "TT", "FF"], body, [40, 12, 12, 12, 12, 12])
     return part("clocks", lines)
 
@@ -252,7 +254,7 @@ def main():
                  "from the build's reports and sign-off's report.json; edit the script, not this file.", ""]
         lines += port_tables(arguments.run, f"{reports}/port_timing.tsv")
         lines += signoff_port_lines(arguments.run, report)
-        lines += clock_tables(arguments.run, f"{reports}/clock_report.log", arguments.schedule, report)
+        lines += clock_tables(arguments.run, [f"{reports}/clock/final_{corner}.log" for corner in CORNERS], arguments.schedule, report)
         lines += power_tables(arguments.run, report, arguments.power, arguments.limits, f"{arguments.build}/final.def")
         lines += chain_table(arguments.run, f"{arguments.build}/scan_chains.tsv")
     except (Missing, OSError, KeyError) as error:
