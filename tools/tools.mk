@@ -20,5 +20,7 @@ KIT_EMPTY_MODELS = $(KIT_VERILOG)/empty.v
 
 # synthesis, layout and equivalence
 SYNTH          ?= gatesyn tools/synth.tcl
+# the synthesis log's summary line of cells, registers and the clock estimate
+SYNTH_SUMMARY  ?= grep -h "FLOW-040"
 LAYOUT         ?= laypnr -exit -no_splash
 EQUIV          ?= sh tools/equiv.sh
