@@ -49,7 +49,7 @@ $(NETLIST): $(BUILD)/synth.sig
 	@echo "synthesis: LANES=$(LANES)"
 	@SYNTH_OUT=$(BUILD)/synth SYNTH_LANES=$(LANES) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_THREADS=$(THREADS) $(SYNTH) > $(BUILD)/synth/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(BUILD)/synth/synth.log
+	@$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
 synth: $(NETLIST)
 
 # Layout stages: name, previous stage, inputs besides the common ones
