@@ -272,7 +272,7 @@ hold at every input and its clock-to-output at every output must agree
 with the block's own port timing on extracted parasitics within 2 ps,
 interface by interface. Both sides come from the same timer and
 parasitics, so only table interpolation separates them (at most 0.7 ps in
-run r06). The model's setup and hold include the block's 5% derate, but
+run r07). The model's setup and hold include the block's 5% derate, but
 its clock-to-output does not, so the SoC's own 5% cell derate must apply
 to the model. The reset pins are bounded by a maximum delay in the block
 and are not compared. The LEF is checked against the DEF for its size,
