@@ -145,3 +145,17 @@ bits each) and the reset simulation (6 of 6 runs). ``make handoff`` built
 the views, and the abstract check passed at SS, TT and FF after its scan
 ports were regrouped (it failed scan_out[6] and scan_out[7] at first,
 because it still timed them against clk_fe and clk_apb).
+
+Release run and fresh clone
+---------------------------
+
+After the fault fix, the release run of the sign-off command on the same
+database gave ``SIGNOFF PASS sic: 30 passed`` with all five planted
+faults caught and the record check at 19 of 19
+(``runs/r07_release_report.txt``). A fresh clone of the release commit
+(tag ``v1.0``), built from nothing by ``make signoff``, gave a final DEF
+identical to this run's, passed the project's own checks, and ended
+``SIGNOFF PASS sic: 29 passed`` with the record check at 19 of 19 (the
+lock check does not apply outside the project's own checkout). ``make
+handoff`` in that clone built every view, and its abstract and LEF checks
+passed at SS, TT and FF.

@@ -15,3 +15,4 @@ mut5,2026-12-23,cb3a95c,mutants,,,,,,,,"simplified RTL with the late-partner ben
 r07a,2026-12-23,ec86bf4,finish,22.2,0,3578.0,8.2,4,,8605.7,"simplified RTL (49,837 cells) and balanced chains of 1,266 flops with two lockup latches; routed clean; clock report failed two pins: kernel memory 2 ps late against a 25 ps plan (no trunk net within two stages early enough), observation FIFO write clock 31 ps after the clk_fe mean"
 r07,2026-12-23,43c65c3,signoff,26.1,0,4402.7,9.9,1,0,8711.0,"macro clock chains up to three stages: every scheduled offset within 5.9 ps of plan; FIFO write clocks unscheduled (obs 31 ps late, clk_fe spread 34 ps); whole sign-off with --record: SIGNOFF FAIL on the faults check only (stale clock report sessions hid the planted offset fault), fixed; ir 1.58% VDD, 1.22% VSS; hold buffers 3.33%, SLVT 12.28%, insertion 269.1 ps; chains 8 x 1,266"
 r07-release,2026-12-23,43c65c3,signoff,26.1,0,4402.7,9.9,1,0,8711.0,"release run (--release) on the r07 database after the fault fix: SIGNOFF PASS, 30 passed, faults 5 of 5, record 19 of 19"
+v1.0-clone,2026-12-23,20dbed8,signoff,26.1,0,4402.7,9.9,1,0,8711.0,"fresh clone of tag v1.0 built from nothing by make signoff: final DEF identical to r07, own checks passed, SIGNOFF PASS 29 passed, record 19 of 19; make handoff built every view and its checks passed"
