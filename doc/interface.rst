@@ -3,7 +3,9 @@ Interface
 
 This document says what is seen at the canceller's ports and registers.
 The arithmetic and the symbol handling that produce it are in
-:doc:`specification`.
+:doc:`specification`. It covers releases 1.0 and 1.1. They have the same
+ports and differ only in the register map, where release 1.1 adds the
+clipped-bin count CLIP_BINS and sets INFO.REV to 1.
 
 Ports
 -----
@@ -129,8 +131,11 @@ which completes when the core has written the word (a few clk_apb cycles).
 apb_pslverr is raised, and nothing changes, for an address that is not
 mapped, a write to a read-only register, a read of the kernel window, a
 kernel write beyond word 197, and a kernel commit while STATUS.IDLE is
-clear. While clk_apb is in reset, apb_pready is low; an access that starts
-then completes once the reset has ended.
+clear. A read that gets apb_pslverr returns 0. The registers end at 0x028
+in release 1.0 and at 0x02C in release 1.1, and every word from there up
+to the kernel window at 0x800 is unmapped. While clk_apb is in reset,
+apb_pready is low; an access that starts then completes once the reset
+has ended.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +200,15 @@ then completes once the reset has ended.
    * - 0x028
      - INFO
      - RO
-     - 0x51C0_00LL
-     - bits 7:0 LANES, bits 31:16 0x51C0
+     - 0x51C0_RRLL
+     - bits 7:0 LANES, bits 15:8 REV (0 in release 1.0, 1 in release
+       1.1), bits 31:16 0x51C0
+   * - 0x02C
+     - CLIP_BINS
+     - RO
+     - 0
+     - bits 15:0, bins sent on ul that clipped (release 1.1 only;
+       unmapped in release 1.0)
    * - 0x800 + 8w
      - KERNEL_LO
      - WO
@@ -223,7 +235,12 @@ Kernel memory content is unknown after power-up and is kept by every reset.
 STATUS.CORE_RESET is set while clk_core is in reset and until the first
 status snapshot after it. The counters and EST_CYCLES count since the last
 core reset, wrap at 16 bits, and reach the APB side a few clk_apb cycles
-after they change.
+after they change. The APB side keeps its copy of the snapshot through a
+reset of clk_core alone, so until the first snapshot after that reset the
+counters and EST_CYCLES still read their values from before it, while
+STATUS.CORE_RESET is set. A reset of clk_apb clears the copy, and they read
+0 until the first snapshot after it brings the core's values. A reset of
+clk_fe leaves them alone.
 
 IRQ_STATUS.SYMBOL is set when SYM_OUT changes and IRQ_STATUS.ERROR when
 ERR_RX, ERR_PARTNER or ERR_STALE change. Writing 1 to a bit clears it; a
@@ -231,6 +248,43 @@ bit that is set and cleared in the same cycle stays set. irq is
 IRQ_STATUS AND IRQ_ENABLE, ORed, from a register on clk_apb. The first
 snapshot after a reset of clk_core or clk_apb sets the baseline and sets no
 bit.
+
+Clipped-bin count
+~~~~~~~~~~~~~~~~~
+
+CLIP_BINS (release 1.1) shows how often the subtraction of the leakage
+estimate clips the cleaned output, so that software can lower the scale of
+the kernel weights. A bin counts when out[m] = sat16(rx[m] - Y[m]) (see
+Convolution and output in :doc:`specification`) clamped its I part, its Q
+part or both, and it counts once in each case. Bins count when the uplink
+takes the beat that carries them (ul_tvalid and ul_tready high), and they
+are in the count from the clk_core cycle after that beat. A clipped bin
+that waits behind a low ul_tready is therefore not counted yet. A symbol
+sent unchanged (ul_tuser[0] = 0) carries its receive bins, so it never adds
+to the count.
+
+CLIP_BINS is cleared by every reset of clk_core, wraps at 16 bits, and
+reaches the APB side in the status snapshot with the other counters. A read
+returns the count that the core held when that snapshot was taken, the
+same moment as the other counters of the snapshot. The resets act on it as
+on the other counters. After a reset of clk_core alone, for example, it
+reads the count from before the reset until the first snapshot after it,
+and from then on the count since the reset. A cancelled symbol whose bins
+all clip adds 792, so 83 such symbols wrap the count, and software that
+reads it less often cannot tell how many times it wrapped.
+
+CLIP_BINS raises no interrupt, and the interrupts are the same in both
+releases.
+
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software reads INFO before it touches 0x02C. With REV = 0 (release 1.0),
+0x02C is unmapped, and a read or a write of it gets apb_pslverr. With
+REV = 1 (release 1.1), a read of 0x02C returns the count, and a write gets
+apb_pslverr and changes nothing, as for every read-only register. At
+LANES = 6, for example, INFO reads 0x51C0_0006 in release 1.0 and
+0x51C0_0106 in release 1.1.
 
 Requests that meet
 ------------------
@@ -273,10 +327,12 @@ complete.
      - Two APB writes while the first is still pending
      - The core ends with the last value written; it may or may not see
        the first.
-   * - STATUS and counters
-     - APB read, core events
+   * - STATUS and counters (CLIP_BINS in release 1.1)
+     - APB read, core events (for CLIP_BINS, a beat taken on ul)
      - The read returns the latest complete snapshot, a few clk_apb
-       cycles old; its fields are consistent with each other.
+       cycles old; its fields are consistent with each other. CLIP_BINS
+       holds the bins of a beat from the clk_core cycle after ul takes
+       it.
    * - IRQ_STATUS
      - Write-1-to-clear, a new event in the same clk_apb cycle
      - The bit stays set.
