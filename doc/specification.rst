@@ -13,7 +13,9 @@ The ports, the register map and what software and the neighbouring blocks
 see are in :doc:`interface`. This document gives the arithmetic, the
 symbol handling, the clocks and resets, and the sizes and margins that the
 implementation is held to. The reference model (``model/sic_model.py``)
-follows this document bit for bit, and the RTL follows the model.
+follows this document bit for bit, and the RTL follows the model. Release
+1.1 adds a clipped-bin counter, built as an ECO on release 1.0's layout,
+and the last section says what it changes.
 
 Symbol pipeline
 ---------------
@@ -80,7 +82,8 @@ observation/reference buffers below are what allow that overlap.
      - clk_core
    * - Output stage
      - ``canceller_out``
-     - cleaned = saturate(receive - leakage estimate), 396 beats
+     - cleaned = saturate(receive - leakage estimate), 396 beats, and in
+       release 1.1 the clip flags and the clipped-bin count
      - clk_core
    * - Registers
      - ``apb_regs``
@@ -483,8 +486,8 @@ alone drops every symbol in flight, and the receive symbols cut by it
 arrive afterwards with the wrong count and are dropped.
 
 The status that the APB side reads (STATUS.IDLE, the counters and
-EST_CYCLES) is a snapshot that the core sends continuously through a
-handshake. The first snapshot after a reset of either side sets the
+EST_CYCLES, and CLIP_BINS in release 1.1) is a snapshot that the core
+sends continuously through a handshake. The first snapshot after a reset of either side sets the
 baseline and raises no interrupt.
 
 Crossings
@@ -505,7 +508,8 @@ Crossings
    * - Kernel-weight writes, clk_apb to clk_core
      - ``cdc_handshake`` with a 64-bit held word and its address
    * - Status and counters, clk_core to clk_apb
-     - ``cdc_handshake``, snapshot held stable
+     - ``cdc_handshake``, snapshot held stable (99 bits in release 1.0,
+       115 in release 1.1)
    * - Resets
      - ``reset_sync`` in each domain, fed by both domains' pins at each
        crossing
@@ -648,6 +652,10 @@ per clock would have taken 1,581 (and took 1,625 before the framers lost
 their second queue entry). The chains may differ by at most 4 flops: one
 for the rounding of the total over eight chains, and the rest because a
 synchronizer's two stages stay together where a chain is cut.
+
+These are release 1.0's chains. Release 1.1 adds its new flops to them, and
+in release 1.1 some clk_apb flops also sit inside clk_core chains, each run
+of them between two lockup latches (see Scan of the new flops).
 
 A chain changes clock only through a lockup latch. The latch is the kit's
 DLLx1, which is transparent while its clock is low. It is clocked from the
@@ -852,3 +860,305 @@ the east edge (run r03). The present grid drops 1.59% on VDD and 1.28% on
 VSS, worst at the tap memory and beside the observation FIFO (run r06),
 against the 3% limit. The M7 ties take about 11% of M7's tracks, where
 signals used 10% of them.
+
+Release 1.1: clipped-bin counter
+--------------------------------
+
+Software on the DFE SoC needs to see when the subtraction clips the
+cleaned output, so that it can lower the scale of the kernel weights.
+Release 1.1 adds one read-only register for this, CLIP_BINS at 0x02C, and
+sets INFO.REV to 1 (0 in release 1.0). What software sees is given in
+:doc:`interface` (Clipped-bin count, and Telling the releases apart).
+Release 1.0 was signed off in run r07 and handed over, so release 1.1 is
+built as an ECO on release 1.0's routed database. Everything above holds for
+both releases unless it names one.
+
+Clip flags and the count
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bin's clip flag is 1 when the subtraction in out[m] = sat16(rx[m] - Y[m])
+leaves the 16-bit range in I or in Q, so that sat16 clamps it. An
+uncancelled symbol subtracts nothing (Y[m] = 0 in the output stage), so its
+flags are always 0. The reference model gives the flag of every cleaned
+bin next to the bin.
+
+``canceller_out`` forms both flags of a pair from the 17-bit differences in
+the same cycle as the cleaned pair. The flags travel with the pair into the
+port register and into the spare entry behind it. When ul takes a beat
+(ul_tvalid and ul_tready high), its two flags are loaded into a register of
+accepted flags, and in the next clk_core cycle a 16-bit counter adds 0, 1
+or 2 and wraps. A reset of clk_core clears the register of accepted flags
+and the counter.
+
+We count at acceptance rather than when a pair is formed because a formed
+pair can wait. With ul_tready low, up to two pairs sit in the port register
+and the spare entry, and a count taken at formation would show bins that
+the uplink has not yet received. The extra cycle keeps the 16-bit adder off
+the uplink's input path. ul_tready reaches only the register of accepted
+flags, beside the port registers that it already drives, so the input
+budget of 445 ps is not spent on the adder.
+
+The count reaches clk_apb in the status snapshot, next to the other
+counters, so all of them come from the same clk_core cycle. The snapshot
+grows from 99 to 115 bits, and ``apb_regs`` decodes 0x02C and the new INFO
+value. The new held bits of ``u_status_hs`` fall under the qualified
+crossing of its held word, like the bits that were there before.
+
+.. list-table:: Status snapshot fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - core idle (for STATUS.IDLE)
+   * - 2:1
+     - configuration sequence count (for STATUS.IDLE)
+   * - 18:3
+     - SYM_OUT
+   * - 34:19
+     - SYM_CANCELLED
+   * - 50:35
+     - ERR_RX
+   * - 66:51
+     - ERR_PARTNER
+   * - 82:67
+     - ERR_STALE
+   * - 98:83
+     - EST_CYCLES
+   * - 114:99
+     - CLIP_BINS (release 1.1 only)
+
+The RTL adds 70 flops. The output stage has 22 (the flags in the port
+register, in the spare entry and in the register of accepted flags, and
+the counter), the status handshake 32 (16 held bits on clk_core and 16
+destination bits on clk_apb), and the register file 16 (its copy of the
+count on clk_apb). So 38 new flops are on clk_core and 32 on clk_apb, and
+none of them is behind a clock gate.
+
+Source of the ECO
+~~~~~~~~~~~~~~~~~
+
+The RTL, reference model and testbench in the repository stay as release
+1.0 froze them, so make still rebuilds release 1.0's database from them.
+The change to all three is one patch in ``eco/``. ``make eco-src`` applies
+it without fuzz to a copy under the build folder, and the copy's own case
+generator then writes its symbol cases, with the clip flags, a weight set
+C of full-scale weights and a case c6 that clips every bin under it. Each
+ECO step below is a make target, and each works from the one before it.
+
+.. list-table:: ECO steps
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Target
+     - What it does
+   * - ``eco-synth``
+     - Synthesizes the patched copy with release 1.0's script,
+       constraints and settings. This netlist is never placed. It is the
+       source of the delta and the reference for equivalence.
+   * - ``eco-delta``
+     - Finds the changed cones and writes them as a delta on release
+       1.0's final netlist.
+   * - ``eco-apply``
+     - Applies the delta to release 1.0's final database. Cells are
+       removed and added, placed, clocked and stitched into the chains,
+       and the touched nets are routed.
+   * - ``eco-repair``
+     - Repairs setup and hold on the ECO's own cells.
+   * - ``eco-final``
+     - Checks antennas, puts release 1.0's fill back and writes the
+       final database, DEF and netlists.
+   * - ``eco-gds``
+     - Writes the GDS from the final DEF.
+   * - ``eco-checks``
+     - Runs the project's own checks on the ECO's database.
+   * - ``eco-signoff``
+     - Runs ``eco-checks`` and then sign-off with the ECO's own
+       configuration.
+
+The delta
+~~~~~~~~~
+
+The ECO netlist is release 1.0's final netlist with a delta, never a fresh
+synthesis of the whole block. A fresh synthesis has no scan flops or
+chains, no clock tree, no hold buffers, none of the routed design's sizes
+and Vt choices, and it renames logic outside the change. Laid onto the
+routed design, it would lose release 1.0's timing closure, chains and skew
+schedule.
+
+The delta starts from the registers that are new in the patched synthesis
+and from the released registers that the ECO settings list as changed.
+These are the register file's read data and error response registers
+(``u_regs.prdata_q*`` and ``u_regs.pslverr_q*``), which the new decode
+feeds. Every other released register must keep its next-state function,
+and a released register that the patched synthesis lacks is an error.
+Both stop the delta.
+
+Both netlists are simulated on 16,384 weighted random patterns (with the
+probability of a one between 3% and 97%) of the sources that they share,
+namely the input ports, the register outputs and the macro outputs.
+Walking back from the inputs of the new and changed registers through the
+patched netlist, a net whose values equal those of a released net is taken
+from the released netlist, and the walk stops there. A net with fewer than
+12 ones or zeros over all patterns is never matched this way, because
+nearly constant nets would match by chance. Equal values only propose a
+match. Each one is then proved with an SMT solver. A refuted match adds
+its counterexample to the patterns and the walk starts again. An undecided
+proof stops the delta, and so does a match that is still refuted after 12
+rounds.
+
+Cells behind the nets that found no match become the ECO's cells. New
+registers keep their RTL names, and new logic cells and nets are named
+``eco_N`` and ``eco_net_N``. A listed register whose next state proves
+unchanged keeps its input. Released logic that fed only the old inputs of
+the changed registers, and now drives nothing, is removed.
+
+For each new register the delta also names a released register of the
+same unit (top-level instance) on the same clock net of the patched
+synthesis, whose scan domain it takes, and the leaf nets that clock all
+such registers in the released layout. Because the clock net is compared
+in the synthesis, a new register and its peers are either both ungated or
+both behind the same gate.
+
+The proofs cover only the nets that the delta reuses. Sign-off's
+equivalence check compares the whole ECO netlist with the patched
+synthesis, and its RTL check compares it with the patched RTL.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The apply step first records release 1.0's fill (name, cell, place and
+orientation), removes the cells that the delta lists, and drops the nets
+that are left without pins. New registers are created as the scan cells of
+their synthesized flops, of the same strength and Vt.
+
+Each new cell starts at the mean place of the cells that it connects to. A
+cell is drawn to the driver of every net that it reads, and a logic cell
+also to the loads of the net that it drives if that net has at most 24
+pins. A register is drawn only to what feeds it. This is repeated over 12
+passes, so that a cell that connects only to other new cells follows them.
+A cell whose place falls inside the keep-out is moved out across its
+nearest edge.
+
+Every released cell is then locked, the new cells are legalized onto free
+sites near their places, and the touched nets are routed incrementally on
+M2 to M7. The legalizer takes all fill out to make room, and the last step
+puts it back (see Fill). New cells sit in the base layers, so this is an
+all-layer ECO.
+
+Clocks of the new registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new register becomes a sink of one of the leaf nets that the delta lists
+for it, and no clock buffer is added. Nets that reach a macro clock pin are
+passed over, because every offset in release 1.0's skew schedule is a
+macro pin on a chain of its own. Of the rest, the register takes
+the net with the sink nearest to its place. The counter and the output
+stage's flags thus join ungated clk_core leaves of ``u_out``, the held bits
+join clk_core leaves of ``u_status_hs``, the destination bits join its
+clk_apb leaves, and the register file's copy joins clk_apb leaves of
+``u_regs``. The nearest leaves to the output stage belong to the
+convolution lanes, which are gated and may be scheduled, so the nearest
+leaf is never taken by distance alone. The apply step's log gives each new
+register's leaf and its distance to the nearest sink.
+
+The uplink port registers share the output stage's leaves, so the clock
+report is run again on the ECO's database. It judges skew, the scheduled
+offsets against their plan, and the port registers, the new register
+behind ul_tready among them.
+
+Scan of the new flops
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new flop takes its scan enable from the net of the nearest released
+scan flop, and no enable net takes more than two new loads, so no buffer of
+the scan_en tree drives more than 26.
+
+The new flops are shared among the eight chains of release 1.0 so that the
+chain lengths differ by one at most. The chain that holds release 1.0's
+clk_apb flops (chain 7) takes the new clk_apb flops first, up to its share.
+The rest of them go, as runs, into the clk_core chains nearest to them,
+and each run sits between two lockup latches of the kind described in
+Scan. The first latch is clocked from the clk_core flop before it and the
+second from the last clk_apb flop of the run, and each is placed beside the
+flop before it. The new clk_core flops fill the remaining shares, nearest
+chain first.
+
+A chain takes the new flops of one clock as one run, so that where it
+passes far from them it makes one detour. The run goes where it lengthens
+the chain least, between two adjacent released flops of one clock (clk_core
+for a run between latches), and is ordered from the first of them by
+nearest neighbour. Where a step of
+the scan path from a flop would be longer than 15 um, it leaves the flop
+through a buffer placed beside it, so that the long wire does not load the
+flop's functional output. The apply step writes the new chain table for
+the scan shift simulation.
+
+Repair
+~~~~~~
+
+The repair step fixes setup and hold on extracted parasitics, in both modes
+at the slow and the fast corner, with margins of 10 ps for setup and 8 ps
+for hold, in at most three rounds. A round that makes timing worse is taken
+back, as in release 1.0's last stage. Every released cell is held in its
+size and Vt and locked in its place meanwhile, so only the ECO's own cells
+change, and the router reroutes only the nets that the repair touches.
+
+Fill
+~~~~
+
+Release 1.0's final DEF is filled, and every filler is a start cell that the
+frozen placement check counts if it disappears. The last step therefore
+puts each filler of release 1.0 back, with its name, cell, place and
+orientation, wherever no cell now stands, and writes the list of those
+that an ECO cell displaced. New fill goes only into the gaps that are left.
+The step also checks antennas (the kit's technology LEF has no antenna
+rules, so it is expected to find nothing), placement, supplies and the
+router's DRC, and writes the final netlist with and without fill. The one
+without fill is what the scan shift simulation runs.
+
+Checks and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+``make eco-checks`` runs the project's own checks on the ECO's database,
+namely the floorplan check on its DEF, the clock report (with release
+1.0's placed database for the placed paths of the schedule, since the ECO
+keeps that placement), the cell mix, the scan shift simulation through the
+new chain table, and the four-state reset simulation of the patched RTL
+and its synthesis.
+
+Release 1.1 has its own sign-off configuration. It includes the locked
+limits, so every target of release 1.0 still holds, and keeps release
+1.0's modes, macros and crossings. Its design is the patched copy, its
+synthesized netlist the patched synthesis, and its DEF and GDS those of
+the ECO. The lockup latch allowance covers the ECO's latches too. Its
+[frozen] table starts from release 1.0's final DEF and keeps the ports,
+pins, pin order, outline, the placement of every start cell and the clock
+tree. The exceptions of that table (the cone cells removed, the fillers
+displaced and the new clock sinks) and the goals that bound the cells
+added, the cells removed and the nets rerouted are set from the delta of
+run r08 (*run r08*).
+
+.. list-table:: Release 1.1 in run r08
+   :header-rows: 1
+
+   * - Figure
+     - Run r08
+   * - New registers, new logic cells, released cells removed
+     - *run r08*
+   * - Released nets reused by the delta, proof rounds
+     - *run r08*
+   * - Lockup latches and scan path buffers added
+     - *run r08*
+   * - Flops of each chain
+     - *run r08*
+   * - Release 1.0 fillers put back and displaced, new fillers
+     - *run r08*
+   * - Setup and hold WNS after the repair, by mode and corner
+     - *run r08*
+   * - Skew of clk_core and clk_apb with the new sinks
+     - *run r08*
+   * - Cells added, cells removed and nets rerouted (frozen check)
+     - *run r08*
+   * - Sign-off verdict
+     - *run r08*
