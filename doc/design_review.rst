@@ -6,8 +6,11 @@ They worked concrete cases through it and reported only faults that a
 failing case showed. A second reading of the plan added six cases (S1 to
 S6). After the first signed-off layout (run r06), a reading of the RTL,
 constraints, flow scripts, run records and bench notes added seven more
-(I1 to I7). The table keeps each finding, what was done about it, and the
-test or run that covers it.
+(I1 to I7). Release 1.1, a clipped-bin counter built as an ECO on release
+1.0's routed database, changes the architecture, and a reading of its plan
+gave five more (E1 to E5). The table keeps each finding, what was done
+about it, and the test or run that covers it. Run r08 is the ECO's run,
+and its results are still to come.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +219,86 @@ test or run that covers it.
      - The LEF leaves the keep-out open below M5, where the block has no
        shape, and the LEF check fails a LEF that covers it.
      - ``make handoff``, run r07
+   * - E1
+     - A fresh synthesis of the patched RTL has no scan flops or chains, no
+       clock tree or hold buffers, none of the routed design's sizes and Vt
+       choices, and renames logic outside the change. Laying release 1.0's
+       routed design onto it loses its closure, chains and skew schedule,
+       or counts thousands of changed cells against a change of a few
+       hundred, and the frozen placement and clock-tree checks fail.
+     - high
+     - The ECO netlist is release 1.0's final netlist with a delta of the
+       changed cones, taken from a synthesis of the patched copy that is
+       also the reference for equivalence. Every other cell keeps its
+       name, size, Vt, place, scan and clock connection. Each net that the
+       delta reuses is proved equal, and a released register whose next
+       state changes without being listed stops the delta.
+     - release 1.1 sign-off: the frozen check against release 1.0's final
+       DEF (ports, pins, pin order, outline, placement, clock tree),
+       equivalence with the patched synthesis, and the goals on cells
+       added and removed, *run r08*
+   * - E2
+     - The clk_core leaves nearest the output stage belong to the gated
+       convolution lanes. A counter clocked from one stops while the gate
+       is off, misses pairs and a clk_core reset, and differs from the
+       ungated RTL. On a scheduled leaf the new sinks take its offset, up
+       to 100 ps from the balanced sinks, past the 80 ps skew limit.
+     - high
+     - Each new register becomes a sink of a leaf that clocks released
+       registers of its own unit on the same clock net of the synthesis,
+       so it is ungated and on its own clock. Leaves that reach a macro
+       clock pin, where every scheduled offset is, are passed over, and
+       of the rest the one with the nearest sink is taken. Skew and port
+       registers are checked again on the ECO's database.
+     - ``make eco-clock-report`` (skew, offsets against the schedule,
+       port registers), the leaf choice of ``make eco-apply``, which logs
+       each new register's leaf, equivalence and the bench on the ECO's
+       netlist, *run r08*
+   * - E3
+     - With ul_tready low at the end of a symbol, clipped pairs wait in the
+       output stage's port register and the spare entry behind it. A count
+       taken when a pair is formed includes them, so a snapshot reads more
+       bins than the uplink has taken.
+     - medium
+     - The two clip flags travel with each pair, and the count adds them
+       one clk_core cycle after ul takes the beat.
+     - bench reads with ul_tready held low, compared with the model's
+       count of accepted clipped bins: two holds with four exact reads
+       each in the clipping phase of ``test=kernel``, and the hold of
+       symbol 8 in ``test=reset_core``. A copy of the RTL that counts at
+       formation fails both (10,118 read against 10,114, and 270 against
+       266). The long holds of ``test=backpressure`` fall on symbols that
+       do not clip, so they only confirm a count at rest.
+   * - E4
+     - A counter that counts at formation, saturates, or is narrower than
+       16 bits passes if CLIP_BINS is compared only after the drain. No
+       run clips 42 symbols, so bit 15 never toggles, and 0x02C is never
+       read in the first cycle after a reset.
+     - medium
+     - Every run compares CLIP_BINS with the model at its end, and reads
+       during traffic are judged over the snapshot's age. ``test=kernel``
+       ends with a clipping phase under full-scale weights (one symbol of
+       case c2 and 83 of c6) that takes the count past 32,768 and through
+       its wrap, so every bit rises and falls. Each reset run reads 0x02C
+       in the first clk_apb cycle after its resets. All of it fits in the
+       twelve existing runs.
+     - bench ``test=kernel``, and the first reads after each reset in
+       ``test=reset_core``, ``test=reset_fe_apb``, ``test=reset_min``,
+       ``test=reset_lead``, ``test=reset_transfer`` and ``test=cut``. Six
+       faulty copies of the RTL each fail it (Top-level testbench,
+       Clipped-bin counter): counting at formation, saturating, 15 bits,
+       REV = 0, no clear by a core reset, and the APB copy cleared by a
+       core reset. Mutants and coverage run cm1 caught 30 of 30 and 20 of
+       20, but none of its mutants fell in the new logic.
+   * - E5
+     - Release 1.0's final DEF is filled, so the ECO has no free site until
+       fillers go, and each removed filler is a start cell that the frozen
+       placement check and the cells-removed goal count.
+     - medium
+     - The ECO's last step puts every filler of release 1.0 back, with its
+       name and place, wherever no ECO cell stands, and lists the ones
+       displaced for the [frozen] exceptions, next to the cone cells
+       removed. New fill goes only into the gaps left.
+     - the fill restoration of ``make eco-final`` and the [frozen]
+       exceptions, with sign-off's frozen check and goals on the ECO's
+       database, *run r08*
