@@ -132,8 +132,8 @@ apb_pslverr is raised, and nothing changes, for an address that is not
 mapped, a write to a read-only register, a read of the kernel window, a
 kernel write beyond word 197, and a kernel commit while STATUS.IDLE is
 clear. A read that gets apb_pslverr returns 0. The registers end at 0x028
-in release 1.0 and at 0x02C in release 1.1, and every word from there up
-to the kernel window at 0x800 is unmapped. While clk_apb is in reset,
+in release 1.0 and at 0x02C in release 1.1, and every word after them, up
+to the kernel window at 0x800, is unmapped. While clk_apb is in reset,
 apb_pready is low; an access that starts then completes once the reset
 has ended.
 
