@@ -24,3 +24,5 @@ SYNTH          ?= gatesyn tools/synth.tcl
 SYNTH_SUMMARY  ?= grep -h "FLOW-040"
 LAYOUT         ?= laypnr -exit -no_splash
 EQUIV          ?= sh tools/equiv.sh
+# the router's incremental session and routed repair, for the ECO stages
+export LAYOUT_ECO_HOOKS ?= tools/layout_eco.tcl
