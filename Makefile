@@ -97,7 +97,7 @@ equiv: $(PLACED).odb
 	$(EQUIV) $(PLACED).v $(BUILD)/synth/stages $(BUILD)/equiv $(LANES) $(RTL_FILES)
 
 check-floorplan: $(PLACED).odb
-	@$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; status=$$?; \
+	@$(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; status=$$?; \
 	grep -h "^PASS\|^FAIL\|^check_floorplan" $(BUILD)/check_floorplan.log; exit $$status
 
 early: $(PLACED).odb

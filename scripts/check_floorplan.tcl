@@ -1,4 +1,4 @@
-# Placed design against the floorplan and scan targets (openroad -exit scripts/check_floorplan.tcl)
+# Placed or routed design against the floorplan and scan targets (make check-floorplan, make eco-check-floorplan)
 # CHECK_DEF names the layout (default: the flow's detailed placement), CHECK_CHAINS the chain table.
 
 source flow/settings.tcl
@@ -86,6 +86,8 @@ result keepout_layers [expr {![llength $missing] && $keepout_blocked_layers eq {
 
 # Nothing of the grid or of a signal below M5 inside the keep-out
 set low_shapes 0
+set wire_shapes [odb::dbWireShapeItr]
+set wire_shape [odb::dbShape]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
@@ -100,12 +102,19 @@ foreach net [$block getNets] {
             if {[overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $keepout]} { incr low_shapes }
         }
     }
+    # routed wires, segment by segment and via by via (a via by its lower layer)
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
+        $wire_shapes begin $wire
+        while {[$wire_shapes next $wire_shape]} {
+            if {[$wire_shape isVia]} {
+                set via [$wire_shape getTechVia]
+                set layer [expr {$via eq "NULL" ? [[$wire_shape getVia] getBottomLayer] : [$via getBottomLayer]}]
+            } else {
+                set layer [$wire_shape getTechLayer]
+            }
             if {[$layer getRoutingLevel] > 0 && [$layer getRoutingLevel] < 5 &&
-                [overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $keepout]} { incr low_shapes }
+                [overlaps [list [$wire_shape xMin] [$wire_shape yMin] [$wire_shape xMax] [$wire_shape yMax]] $keepout]} { incr low_shapes }
         }
     }
 }
@@ -215,8 +224,15 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set wire_top [expr {max($wire_top, [[$shape getTechLayer] getRoutingLevel])}]
+    $wire_shapes begin $wire
+    while {[$wire_shapes next $wire_shape]} {
+        if {[$wire_shape isVia]} {
+            set via [$wire_shape getTechVia]
+            set layer [expr {$via eq "NULL" ? [[$wire_shape getVia] getTopLayer] : [$via getTopLayer]}]
+        } else {
+            set layer [$wire_shape getTechLayer]
+        }
+        set wire_top [expr {max($wire_top, [$layer getRoutingLevel])}]
     }
 }
 result routing_layers [expr {$signal_top <= $top_level && $clock_top <= $top_level && $pin_top <= $top_level && $wire_top <= $top_level}] \
