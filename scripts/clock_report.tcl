@@ -137,10 +137,11 @@ if {[string match final_* $session]} {
 
     foreach clock {clk_core clk_fe clk_apb} {
         set pins [register_pins $clock]
-        set ports {}
-        if {$clock eq "clk_core"} {
-            set ports [lsearch -all -inline -not -regexp [port_registers $clock $scene] {^$}]
-        }
+        # every clock's port registers, each counted on its own clock
+        set ports [lsearch -all -inline -not -regexp [port_registers $clock $scene] {^$}]
+        set own {}
+        foreach pin $pins { dict set own [get_full_name $pin] 1 }
+        set ports [lmap pin $ports { expr {[dict exists $own $pin] ? $pin : [continue]} }]
         puts [format "clock_report: %s, %d registers, %d on port paths" $clock [llength $pins] [llength $ports]]
         set arrivals {}
         foreach pin $pins {
