@@ -262,6 +262,19 @@ proc driver_of {net} {
     }
     return ""
 }
+# The net that a clock tree's buffers and inverters fan out: on a placed
+# design the clock net itself, on a routed one the net above the tree
+proc clock_source {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return $net }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} { return $net }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
 proc clock_ports {net} {
     if {[dict exists $::clock_cache $net]} { return [dict get $::clock_cache $net] }
     set found {}
@@ -369,7 +382,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
             if {$last eq "" || $latch ne ""} {
                 lappend faults "latch $name follows no flop"
             } else {
-                if {[[$inst findITerm CLK] getNet] ne [[$last findITerm CLK] getNet]} {
+                if {[clock_source [[$inst findITerm CLK] getNet]] ne [clock_source [[$last findITerm CLK] getNet]]} {
                     lappend faults "latch $name is clocked by $cell_clock, not by the clock net of [$last getName]"
                 }
                 set reach [center_distance $inst $last]
@@ -423,19 +436,28 @@ set plain [lmap inst [$block getInsts] {
 }]
 result chain_flops [expr {![llength $plain]}] "[llength $plain] flops or latches neither scan, lockup nor reset synchronizer [lrange $plain 0 3]"
 
-# Scan enable: every scan flop's SE behind buffers from the port, fanout bounded
+# Scan enable: every scan flop's SE behind buffers from the port, fanout
+# bounded. Timing repair of a routed design re-buffers the tree (inverter
+# pairs among them) and loads its nets beyond the stitch's fanout; there the
+# polarity is checked, and the loads are left to sign-off's electrical check.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
 set enable_faults 0
 set widest 0
-set pending [list [$block findNet scan_en]]
+set pending [list [$block findNet scan_en] 0]
 set reached 0
 while {[llength $pending]} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending net inverted]
     set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
     set widest [expr {max($widest, [llength $loads])}]
     foreach term $loads {
         set master [[[$term getInst] getMaster] getName]
-        if {[string match BUF* $master]} {
-            lappend pending [[[$term getInst] findITerm Y] getNet]
+        if {[string match BUF* $master] || ($routed && [string match INV* $master])} {
+            lappend pending [[[$term getInst] findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]
+        } elseif {$inverted} {
+            incr enable_faults
         } elseif {[string match SDF* $master] && [[$term getMTerm] getName] eq "SE"} {
             incr reached
         } elseif {![string match ICG* $master]} {
@@ -443,8 +465,13 @@ while {[llength $pending]} {
         }
     }
 }
-result scan_enable [expr {$reached == [llength $scan_flops] && !$enable_faults && $widest <= $scan_enable_fanout}] \
-    "$reached of [llength $scan_flops] SE pins reached through buffers, widest fanout $widest (limit $scan_enable_fanout), $enable_faults other loads"
+if {$routed} {
+    result scan_enable [expr {$reached == [llength $scan_flops] && !$enable_faults}] \
+        "$reached of [llength $scan_flops] SE pins reached through buffers and inverter pairs, $enable_faults other or inverted loads; routed, widest fanout $widest, judged by sign-off's electrical check"
+} else {
+    result scan_enable [expr {$reached == [llength $scan_flops] && !$enable_faults && $widest <= $scan_enable_fanout}] \
+        "$reached of [llength $scan_flops] SE pins reached through buffers, widest fanout $widest (limit $scan_enable_fanout), $enable_faults other loads"
+}
 
 puts "check_floorplan: $def_file, $failures failed"
 file mkdir $build_dir/reports
