@@ -145,3 +145,4 @@ unit-picture: $(PLACED).def scripts/unit_picture.py
 		--title "run $(RUN), detailed placement"
 
 include tests/faults/faults.mk
+include flow/eco_clip.mk

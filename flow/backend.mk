@@ -1,6 +1,6 @@
 # Clock tree, routing, GDS, hand-off views and sign-off, from the placed database
 
-.PHONY: cts cts_repair global_route detail_route eco final gds handoff views check-abstract power-sources doc-picture \
+.PHONY: cts cts_repair global_route detail_route eco final gds handoff-views views check-abstract power-sources doc-picture \
         clock-report cell-mix skew-schedule signoff signoff-timing
 
 BACKEND_COMMON := flow/corners.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC_FILES)
@@ -75,8 +75,10 @@ check-abstract: views $(VIEW_CORNERS:%=$(CHECK_VIEWS)/block_%.tsv)
 	python3 scripts/check_lef.py $(VIEWS)/sic_top.lef $(BUILD)/final.def || status=1; \
 	exit $$status
 
-# The schedule's first line is a comment; every other line has the header's fields
-handoff: check-abstract
+# The schedule's first line is a comment; every other line has the header's fields.
+# make handoff writes the views of the current release (flow/eco_clip.mk);
+# handoff-views those of the database in $(BUILD).
+handoff-views: check-abstract
 	cp signoff/skew_schedule.csv $(VIEWS)/
 	@awk -F, '/^#/ { next } !fields { fields = NF; next } NF != fields { print "skew schedule: line " NR " has " NF " fields, not " fields; bad = 1 } END { exit bad }' $(VIEWS)/skew_schedule.csv
 
@@ -118,6 +120,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	signoff run signoff/sic.toml -j $(THREADS) --out $(SIGNOFF)/sic || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Timing and electrical checks alone, between layouts
