@@ -552,9 +552,10 @@ def main():
             raise SystemExit(f"eco_delta: next state differs on registers not listed as changed: {unexpected[:10]}")
 
         # Nets of the released netlist by their values
+        # (a port's own net is left out: cells read it behind its input buffer)
         by_value = {}
         for net, array in old_value.items():
-            if net not in released.driver and released.ports.get(net) != "input":
+            if net not in released.driver:
                 continue
             ones = popcount(array)
             if ones < CONSTANT_SLACK or ones > WORDS * 64 - CONSTANT_SLACK:
@@ -581,7 +582,8 @@ def main():
                 continue
             seen.add(net)
             if patched.ports.get(net) == "input":
-                mapping[net] = net
+                # behind the port's input buffer, as the released cells read it
+                mapping[net] = port_net(released, net)
                 trivial.add(net)
                 continue
             driver = patched.driver.get(net)
@@ -713,6 +715,17 @@ def main():
     logic = len(new_cells) - len(added)
     print(f"eco_delta: {len(added)} new registers, {logic} new logic cells, {len(net_names)} new nets, "
           f"{len(pairs)} nets of the released netlist proved equal and reused, {len(removed)} released cells removed")
+
+
+def port_net(netlist, port):
+    """The net that the released cells read for an input port: the output of
+    the port's input buffer where it has one, else the port's own net."""
+    buffers = sorted(name for name, pin in netlist.loads.get(port, [])
+                     if netlist.instances[name][0].startswith("BUF"))
+    if not buffers:
+        return port
+    master, pins = netlist.instances[buffers[0]]
+    return pins["Y"]
 
 
 def is_buffered(netlist, net):

@@ -202,12 +202,13 @@ dict for {name inst} $new_cells {
 
 # Clocks: of the leaves that clock the unit's own registers on the same
 # clock net, the one with a sink nearest to the register, among those that
-# reach no macro (a scheduled pin has a chain of its own)
+# reach no macro (a scheduled pin has a chain of its own) and have taken
+# fewer than eco_leaf_loads new sinks
 set leaves {}
 foreach fields $delta {
     if {[lindex $fields 0] eq "leaves"} { dict set leaves [odb_name [lindex $fields 1]] [lrange $fields 2 end] }
 }
-set clock_of_register {}
+set leaf_loads {}
 foreach inst $new_registers {
     set name [$inst getName]
     set best ""
@@ -220,6 +221,8 @@ foreach inst $new_registers {
             if {[$term isOutputSignal]} { set driver [$term getInst] }
         }
         if {$reaches_macro || $driver eq ""} continue
+        # a leaf takes a few new sinks at most, so that none is slowed much
+        if {[dict exists $leaf_loads $net_name] && [dict get $leaf_loads $net_name] >= $eco_leaf_loads} continue
         # the new branch joins the leaf net at its nearest sink
         set reach ""
         foreach term [$net getITerms] {
@@ -230,6 +233,7 @@ foreach inst $new_registers {
         if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $net] }
     }
     if {$best eq ""} { error "eco_apply: no clock leaf for $name" }
+    dict incr leaf_loads [[lindex $best 1] getName]
     [$inst findITerm CLK] connect [lindex $best 1]
     dict set touched [[lindex $best 1] getName] 1
     puts [format "eco_apply: %s clocked from %s, %.1f um from its nearest sink" $name [[lindex $best 1] getName] [to_um [lindex $best 0]]]

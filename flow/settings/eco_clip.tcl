@@ -12,6 +12,10 @@ set eco_lockup_latch DLLx1_ASAP7_75t_R
 # and no such net takes more than this many new loads
 set eco_enable_loads 2
 
+# New sinks on one clock leaf at most: sixteen counter flops on one leaf
+# made it the latest of clk_core by 2 ps and widened the skew from 18 to 31 ps
+set eco_leaf_loads 4
+
 # Setup and hold margins of the repair on the routed database, in ps, as for
 # release 1.0's own last stage
 set eco_clip_setup_margin 10
