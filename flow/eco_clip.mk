@@ -5,7 +5,7 @@
 # and the layout stages work on release 1.0's routed database.
 
 ifndef ECO_NESTED
-.PHONY: handoff eco-equiv eco-frozen eco-skew-schedule eco-src eco-synth eco-delta eco-apply eco-repair eco-final eco-gds eco-checks eco-signoff \
+.PHONY: handoff eco-integration-tables eco-equiv eco-frozen eco-skew-schedule eco-src eco-synth eco-delta eco-apply eco-repair eco-final eco-gds eco-checks eco-signoff \
         eco-check-floorplan eco-clock-report eco-cell-mix eco-scan-sim eco-reset-sim eco-model-tests
 
 ECO_BUILD   := build/eco
@@ -121,6 +121,12 @@ eco-skew-schedule: $(ECO_BUILD)/final.odb
 	@$(MAKE) --no-print-directory ECO_NESTED=1 BUILD=$(ECO_BUILD) $(ECO_HELD) skew-schedule
 handoff: $(ECO_BUILD)/final.gds
 	@$(MAKE) --no-print-directory ECO_NESTED=1 BUILD=$(ECO_BUILD) $(ECO_HELD) -o $(ECO_BUILD)/final.gds handoff-views
+
+# The integration notes' figure tables from the ECO's build and sign-off
+eco-integration-tables: $(ECO_BUILD)/final.odb
+	$(if $(RUN),,$(error eco-integration-tables: give the run that made the build, e.g. RUN=r08))
+	@$(MAKE) --no-print-directory ECO_NESTED=1 BUILD=$(ECO_BUILD) $(ECO_HELD) RUN=$(RUN) \
+	  SIGNOFF_REPORT=$(SIGNOFF)/sic_clip/report.json port-timing integration-tables
 
 # Sign-off of release 1.1, in a folder of its own
 eco-signoff: $(ECO_BUILD)/final.gds
