@@ -78,12 +78,14 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
 eco-gds: $(ECO_BUILD)/final.gds
 
 # The project's own checks on the ECO's database. The clock report takes the
-# placed paths of release 1.0, whose placement the ECO keeps.
+# placed paths of release 1.0, whose placement the ECO keeps. make is told to
+# hold the databases as they are (-o), so cached results are removed first.
 ECO_HELD := -o $(ECO_NETLIST) -o $(ECO_BUILD)/synth.sig -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/detail_place.odb -o $(BUILD)/detail_place.odb -o $(BUILD)/final.odb
 eco-check-floorplan: $(ECO_BUILD)/final.odb
 	@CHECK_DEF=$(ECO_BUILD)/final.def FLOW_BUILD=$(ECO_BUILD) $(LAYOUT) scripts/check_floorplan.tcl > $(ECO_BUILD)/check_floorplan.log 2>&1; status=$$?; \
 	grep -h "^PASS\|^FAIL\|^check_floorplan" $(ECO_BUILD)/check_floorplan.log; exit $$status
 eco-clock-report: $(ECO_BUILD)/final.odb
+	@rm -rf $(ECO_BUILD)/reports/clock
 	@cp $(BUILD)/detail_place.odb $(ECO_BUILD)/detail_place.odb
 	@$(MAKE) --no-print-directory ECO_NESTED=1 BUILD=$(ECO_BUILD) $(ECO_HELD) clock-report
 eco-cell-mix: $(ECO_BUILD)/final.odb
@@ -117,6 +119,7 @@ eco-frozen: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
 
 # Hand-off views of release 1.1 from the ECO's database, with its skew schedule
 eco-skew-schedule: $(ECO_BUILD)/final.odb
+	@rm -rf $(ECO_BUILD)/reports/clock
 	@cp $(BUILD)/detail_place.odb $(ECO_BUILD)/detail_place.odb
 	@$(MAKE) --no-print-directory ECO_NESTED=1 BUILD=$(ECO_BUILD) $(ECO_HELD) skew-schedule
 handoff: $(ECO_BUILD)/final.gds
