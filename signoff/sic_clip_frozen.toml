@@ -1,7 +1,7 @@
 # Written by scripts/eco_frozen.py (make eco-frozen) from the ECO's build:
 # the delta and the new cells. Do not edit; run the target again after a
 # change of the ECO.
-# The check counts no fill: the 559 release 1.0 fillers on sites that new
+# The check counts no fill: the 525 release 1.0 fillers on sites that new
 # cells took are not listed here (the ECO's build lists them).
 
 [frozen]

@@ -156,10 +156,12 @@ proc position {inst} {
     }
     center $inst
 }
-for {set pass 0} {$pass < 12} {incr pass} {
+proc place_pass {keep_registers} {
+    global new_cells new_registers place
     dict for {name inst} $new_cells {
         set points {}
         set register [expr {[lsearch -exact $new_registers $inst] >= 0}]
+        if {$register && $keep_registers} continue
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -184,21 +186,26 @@ for {set pass 0} {$pass < 12} {incr pass} {
         }
     }
 }
-dict for {name inst} $new_cells {
-    if {![dict exists $place $name]} { error "eco_apply: $name has no placed neighbour" }
-    lassign [dict get $place $name] x y
-    # out of the keep-out, to its nearest edge
-    if {$x > [$keepout xMin] && $x < [$keepout xMax] && $y > [$keepout yMin] && $y < [$keepout yMax]} {
-        set moves [list [list [expr {[$keepout xMin] - 1000}] $y] [list [expr {[$keepout xMax] + 1000}] $y] \
-                        [list $x [expr {[$keepout yMin] - 1000}]] [list $x [expr {[$keepout yMax] + 1000}]]]
-        set best [lindex [lsort -integer -index 0 [lmap move $moves { list [distance $move [list $x $y]] $move }]] 0 1]
-        lassign $best x y
-        dict set place $name [list $x $y]
+for {set pass 0} {$pass < 12} {incr pass} { place_pass 0 }
+proc set_places {} {
+    global new_cells place keepout
+    dict for {name inst} $new_cells {
+        if {![dict exists $place $name]} { error "eco_apply: $name has no placed neighbour" }
+        lassign [dict get $place $name] x y
+        # out of the keep-out, to its nearest edge
+        if {$x > [$keepout xMin] && $x < [$keepout xMax] && $y > [$keepout yMin] && $y < [$keepout yMax]} {
+            set moves [list [list [expr {[$keepout xMin] - 1000}] $y] [list [expr {[$keepout xMax] + 1000}] $y] \
+                            [list $x [expr {[$keepout yMin] - 1000}]] [list $x [expr {[$keepout yMax] + 1000}]]]
+            set best [lindex [lsort -integer -index 0 [lmap move $moves { list [distance $move [list $x $y]] $move }]] 0 1]
+            lassign $best x y
+            dict set place $name [list $x $y]
+        }
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
     }
-    set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
 }
+set_places
 
 # Clocks: of the leaves that clock the unit's own registers on the same
 # clock net, the one with a sink nearest to the register, among those that
@@ -226,18 +233,26 @@ foreach inst $new_registers {
         # the new branch joins the leaf net at its nearest sink
         set reach ""
         foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} continue
+            # released sinks only: a new register already hung there is not yet placed
+            if {[$term isOutputSignal] || [dict exists $new_cells [[$term getInst] getName]]} continue
             set gap [distance [center [$term getInst]] [dict get $place $name]]
-            if {$reach eq "" || $gap < $reach} { set reach $gap }
+            if {$reach eq "" || $gap < [lindex $reach 0]} { set reach [list $gap [center [$term getInst]]] }
         }
-        if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $net] }
+        if {$best eq "" || [lindex $reach 0] < [lindex $best 0]} { set best [list {*}$reach $net] }
     }
     if {$best eq ""} { error "eco_apply: no clock leaf for $name" }
-    dict incr leaf_loads [[lindex $best 1] getName]
-    [$inst findITerm CLK] connect [lindex $best 1]
-    dict set touched [[lindex $best 1] getName] 1
-    puts [format "eco_apply: %s clocked from %s, %.1f um from its nearest sink" $name [[lindex $best 1] getName] [to_um [lindex $best 0]]]
+    lassign $best reach sink net
+    dict incr leaf_loads [$net getName]
+    [$inst findITerm CLK] connect $net
+    dict set touched [$net getName] 1
+    puts [format "eco_apply: %s clocked from %s, %.1f um from its nearest sink" $name [$net getName] [to_um $reach]]
+    # a register far from its leaf goes beside the leaf's nearest sink, so
+    # that its clock branch stays short
+    if {[to_um $reach] > $eco_leaf_reach} { dict set place $name $sink }
 }
+# the logic follows the registers that moved
+for {set pass 0} {$pass < 12} {incr pass} { place_pass 1 }
+set_places
 
 # Scan enable: the net of the nearest released scan flop, a few new loads each
 set released_flops [lmap inst [$block getInsts] {

@@ -12,9 +12,13 @@ set eco_lockup_latch DLLx1_ASAP7_75t_R
 # and no such net takes more than this many new loads
 set eco_enable_loads 2
 
-# New sinks on one clock leaf at most: sixteen counter flops on one leaf
-# made it the latest of clk_core by 2 ps and widened the skew from 18 to 31 ps
-set eco_leaf_loads 4
+# New sinks on one clock leaf at most, and the distance from a leaf's
+# nearest sink (um) beyond which a new register is moved beside that sink:
+# the counter, placed between the output stage and the status handshake,
+# sat up to 66 um from every output-stage leaf, and its clock pins' slew
+# reached 71 ps against 60 at TT
+set eco_leaf_loads 8
+set eco_leaf_reach 5.0
 
 # Setup and hold margins of the repair on the routed database, in ps, as for
 # release 1.0's own last stage
