@@ -85,13 +85,13 @@ reason = "scan flops, chains, their lockup latches and the scan enable tree are 
 
 # The ECO's own bounds, from the size of the delta (runs/r08_eco.rst): 354
 # cells of the changed cones (70 registers, 284 logic cells), 6 lockup latches
-# and 14 scan path buffers, and at most one repair buffer on the data and
-# the scan input of each new register (140); the 84 released cells that the
-# delta removes; twice the 655 nets that the edits touch, for the neighbours
-# that the router takes up and lays again
+# and at most one scan path buffer for each new register (70), and at most one
+# repair buffer on the data input of each new register (70); the 84 released
+# cells that the delta removes; no released cell moved; twice the 658 nets that
+# the edits touch, for the neighbours that the router takes up and lays again
 [[goal]]
 figure = "cells_added"
-max = 514
+max = 500
 
 [[goal]]
 figure = "cells_removed"
@@ -103,4 +103,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1310
+max = 1316
