@@ -16,3 +16,20 @@ sic,setup_slack_ns,0.026132
 sic,synth_cells,49828
 sic,timed_endpoints,43496
 sic,wire_length_um,399053
+sic_clip,bench_latency_cycles,13516
+sic_clip,bench_power_from_ns,20701
+sic_clip,bench_power_to_ns,77315
+sic_clip,bench_symbol_cycles,7964
+sic_clip,cell_area_um2,8760.1
+sic_clip,core_area_um2,43309
+sic_clip,die_area_um2,44231.6
+sic_clip,excepted_endpoints,508
+sic_clip,exceptions,15
+sic_clip,hold_slack_ns,0.009938
+sic_clip,max_delays_ns,0.888889
+sic_clip,period_ns,0.888889
+sic_clip,power_mw,72.7627
+sic_clip,setup_slack_ns,0.019598
+sic_clip,synth_cells,50707
+sic_clip,timed_endpoints,43788
+sic_clip,wire_length_um,406901
