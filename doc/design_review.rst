@@ -9,8 +9,7 @@ constraints, flow scripts, run records and bench notes added seven more
 (I1 to I7). Release 1.1, a clipped-bin counter built as an ECO on release
 1.0's routed database, changes the architecture, and a reading of its plan
 gave five more (E1 to E5). The table keeps each finding, what was done
-about it, and the test or run that covers it. Run r08 is the ECO's run,
-and its results are still to come.
+about it, and the test or run that covers it. Run r08 is the ECO's run.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +235,9 @@ and its results are still to come.
      - release 1.1 sign-off: the frozen check against release 1.0's final
        DEF (ports, pins, pin order, outline, placement, clock tree),
        equivalence with the patched synthesis, and the goals on cells
-       added and removed, *run r08*
+       added and removed; run r08: frozen 7 of 7, 428 cells added, 84
+       removed, 0 moved, equiv and rtl passed, and eqcheck proved the
+       ECO's netlist equal to the patched RTL
    * - E2
      - The clk_core leaves nearest the output stage belong to the gated
        convolution lanes. A counter clocked from one stops while the gate
@@ -253,7 +254,9 @@ and its results are still to come.
      - ``make eco-clock-report`` (skew, offsets against the schedule,
        port registers), the leaf choice of ``make eco-apply``, which logs
        each new register's leaf, equivalence and the bench on the ECO's
-       netlist, *run r08*
+       netlist; run r08: clk_core skew 18.4 / 18.8 / 21.1 ps at SS / TT /
+       FF, insertion 269.3 ps, port registers within 12.6 ps of the mean,
+       sign-off's clocks check (slew) 16 of 16
    * - E3
      - With ul_tready low at the end of a symbol, clipped pairs wait in the
        output stage's port register and the spare entry behind it. A count
@@ -296,9 +299,14 @@ and its results are still to come.
        placement check and the cells-removed goal count.
      - medium
      - The ECO's last step puts every filler of release 1.0 back, with its
-       name and place, wherever no ECO cell stands, and lists the ones
-       displaced for the [frozen] exceptions, next to the cone cells
-       removed. New fill goes only into the gaps left.
+       name and place, wherever no ECO cell stands, and new fill goes only
+       into the gaps left. The goals bound logic cells. Sign-off's frozen
+       check counts no fill at all (a displaced filler listed among the
+       exceptions fails it as a name that matches no change), so the
+       [frozen] table starts from release 1.0's final DEF with the fill in
+       it, lists only the cone cells and the new clock sinks, and the run
+       record counts the displaced fillers.
      - the fill restoration of ``make eco-final`` and the [frozen]
        exceptions, with sign-off's frozen check and goals on the ECO's
-       database, *run r08*
+       database; run r08: 94,396 fillers put back, 525 displaced, 657 new,
+       frozen check 7 of 7 and goals 8 of 8

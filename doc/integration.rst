@@ -12,6 +12,25 @@ and sign-off's ``report.json``. Each table names the run that made it. The
 rest of this page is written by hand from the pin plan, the floorplan
 settings and :doc:`specification`.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register, CLIP_BINS at 0x02C, and sets
+INFO bits 15:8 (REV) to 1; :doc:`interface` gives both releases. Software
+reads INFO.REV before it touches 0x02C, which release 1.0 answers with
+apb_pslverr. Nothing else at the ports changes: the same ports, pins, pin
+order, outline, keep-out, layers and supply straps, which release 1.1's
+sign-off holds against release 1.0's layout (its [frozen] check). The
+block was changed by an ECO on release 1.0's routed database, so every
+released cell keeps its place, size and threshold voltage, and the clock
+tree keeps its buffers; 70 registers and their logic were added beside
+the output stage, the status handshake and the register file.
+
+For the SoC, what moved is timing and test: the tables below come from
+the routed database of release 1.1 (run r08), the hand-off views and the
+skew schedule were written again from it, and the scan chains are nine
+flops longer at most, with six more lockup latches (Test, below).
+
 Outline and layers
 ------------------
 
@@ -175,15 +194,19 @@ open. Each chain runs from scan_in[n] to scan_out[n]. Chains 0 to 5 hold
 clk_core registers only. Chain 6 starts with every clk_fe register and
 chain 7 with every clk_apb register, and each then passes a lockup latch
 and goes on through clk_core registers, so all eight chains are within a
-few flops of the same length.
+few flops of the same length. In release 1.1, nine of the new clk_apb
+flops join chain 7 among the other clk_apb registers, and the other 23
+run inside chains 2, 3 and 4, each run between a lockup latch clocked by
+the clk_core flop before it and one clocked by its own last flop.
 
 .. include:: integration_figures.rst
    :start-after: .. part chains
    :end-before: .. end chains
 
 Every scan flop has only an inverting output, so a chain of an odd number
-of flops returns the bits inverted. ``build/flow/scan_chains.tsv`` lists
-each chain's flops and latches in shift order for the pattern generator.
+of flops returns the bits inverted. ``build/eco/scan_chains.tsv`` (release
+1.0: ``build/flow/scan_chains.tsv``) lists each chain's flops and latches
+in shift order for the pattern generator.
 In functional mode each scan port is timed against the clock of the flop
 at its end of the chain: scan_in[6] on clk_fe, scan_in[7] on clk_apb, and
 every other scan port on clk_core.

@@ -1052,8 +1052,14 @@ Clocks of the new registers
 A new register becomes a sink of one of the leaf nets that the delta lists
 for it, and no clock buffer is added. Nets that reach a macro clock pin are
 passed over, because every offset in release 1.0's skew schedule is a
-macro pin on a chain of its own. Of the rest, the register takes
-the net with the sink nearest to its place. The counter and the output
+macro pin on a chain of its own. Of the rest, the register takes the net
+with the released sink nearest to its place, at most eight new sinks a
+net. A register more than 5 um from that sink is moved beside it, and the
+new logic is placed again around the registers. Both rules come from run
+r08's earlier builds: with the whole counter on one leaf the clk_core
+skew grew from 18.4 to 30.7 ps at SS, and with the counter left between
+the output stage and the status handshake, up to 66 um from every leaf of
+``u_out``, its clock pins' slew reached 71 ps against 60 at TT. The counter and the output
 stage's flags thus join ungated clk_core leaves of ``u_out``, the held bits
 join clk_core leaves of ``u_status_hs``, the destination bits join its
 clk_apb leaves, and the register file's copy joins clk_apb leaves of
@@ -1107,9 +1113,10 @@ change, and the router reroutes only the nets that the repair touches.
 Fill
 ~~~~
 
-Release 1.0's final DEF is filled, and every filler is a start cell that the
-frozen placement check counts if it disappears. The last step therefore
-puts each filler of release 1.0 back, with its name, cell, place and
+Release 1.0's final DEF is filled. The design review expected every filler
+to count as a start cell in the frozen placement check; run r08 showed
+that the check counts no fill, so the fillers are kept for the layout's
+own sake, not the check's. The last step puts each filler of release 1.0 back, with its name, cell, place and
 orientation, wherever no cell now stands, and writes the list of those
 that an ECO cell displaced. New fill goes only into the gaps that are left.
 The step also checks antennas (the kit's technology LEF has no antenna
@@ -1134,10 +1141,15 @@ synthesized netlist the patched synthesis, and its DEF and GDS those of
 the ECO. The lockup latch allowance covers the ECO's latches too. Its
 [frozen] table starts from release 1.0's final DEF and keeps the ports,
 pins, pin order, outline, the placement of every start cell and the clock
-tree. The exceptions of that table (the cone cells removed, the fillers
-displaced and the new clock sinks) and the goals that bound the cells
-added, the cells removed and the nets rerouted are set from the delta of
-run r08 (*run r08*).
+tree. Its exceptions are the 84 cone cells that the delta removes and the
+76 new clock sinks (70 scan flops, 6 lockup latches). The check counts no
+fill, so the release 1.0 fillers that new cells displaced are not listed
+(a listed name that matches no change fails it); the run record counts
+them. The goals, set from the delta of run r08, bound the cells added at
+500 (the delta's 354 cells, 6 latches, a scan buffer and a repair buffer
+for each new register at most), the cells removed at 84, the cells moved
+at 0 and the nets rerouted at 1,316 (twice the 658 nets that the edits
+touch).
 
 .. list-table:: Release 1.1 in run r08
    :header-rows: 1
@@ -1145,20 +1157,20 @@ run r08 (*run r08*).
    * - Figure
      - Run r08
    * - New registers, new logic cells, released cells removed
-     - *run r08*
+     - 70, 284, 84
    * - Released nets reused by the delta, proof rounds
-     - *run r08*
+     - 102, each proved equal; two rounds (17 of 73 matches refuted in the first)
    * - Lockup latches and scan path buffers added
-     - *run r08*
+     - 6 lockup latches, 13 scan path buffers
    * - Flops of each chain
-     - *run r08*
+     - 1,274 or 1,275 (chains 0 and 4: 1,274), spread 1
    * - Release 1.0 fillers put back and displaced, new fillers
-     - *run r08*
+     - 94,396 put back, 525 displaced, 657 new fill cells
    * - Setup and hold WNS after the repair, by mode and corner
-     - *run r08*
+     - func: setup +16.5 ps at SS, hold +10.3 ps at FF; shift: setup +3,509.7 ps at SS, hold +10.3 ps at FF (the flow's own extraction); sign-off: setup +19.6 ps at SS, hold +9.9 ps at FF
    * - Skew of clk_core and clk_apb with the new sinks
-     - *run r08*
+     - clk_core 18.4 / 18.8 / 21.1 ps at SS / TT / FF, clk_apb 5.1 / 5.5 / 6.1 ps
    * - Cells added, cells removed and nets rerouted (frozen check)
-     - *run r08*
+     - 428, 84, 916
    * - Sign-off verdict
-     - *run r08*
+     - SIGNOFF PASS, 29 passed (``--record``)
