@@ -63,6 +63,16 @@ released cell was locked while the router's session placed the new cells
 on free sites and routed the 658 nets that the edits touched, and no
 released cell moved (frozen check, below).
 
+The router's own command for taking a routed design onto a changed
+netlist was not used: it takes a whole netlist and repairs as it goes,
+and the ECO had to keep every released cell's name, size, Vt, scan and
+clock connection, which a script of database edits holds exactly. What
+the router's incremental session (``tools/layout_eco.tcl``) did: it
+legalized the new cells on free sites (taking every filler out, which the
+last stage puts back), routed the 658 touched nets and the neighbours it
+took up, with 0 overflow and 0 violations left after its detailed route,
+and in the repair stage routed the repair's new buffers the same way.
+
 Each new register takes the clock leaf that clocks registers of its own
 unit on the same clock net in release 1.0 (u_out for the counter and the
 flags, u_status_hs source and destination, u_regs for the snapshot), the
