@@ -231,6 +231,19 @@ Before and after
      - 16.0 s
      - 20.6 s
 
+Checks seen to fail
+-------------------
+
+* ``scripts/eco_delta.py`` with ``u_regs.pslverr_q*`` left out of the
+  changed registers stopped in its second round: "next state differs on
+  registers not listed as changed: u_regs.pslverr_q".
+* The floorplan check on a copy of r08's final DEF in which
+  ``scan_lockup_eco_0`` takes the clk_apb leaf of ``scan_lockup_eco_1``
+  failed chain 4: "latch scan_lockup_eco_0 is clocked by clk_apb, not by
+  the clock net of u_shaper.shaped_tap[44]" (1 failed).
+* The rule that an inverted scan enable fails on a routed database was
+  not tried on a bad input.
+
 Seen and left alone
 -------------------
 
