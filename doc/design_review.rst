@@ -236,8 +236,8 @@ about it, and the test or run that covers it. Run r08 is the ECO's run.
        DEF (ports, pins, pin order, outline, placement, clock tree),
        equivalence with the patched synthesis, and the goals on cells
        added and removed; run r08: frozen 7 of 7, 428 cells added, 84
-       removed, 0 moved, equiv and rtl passed, and eqcheck proved the
-       ECO's netlist equal to the patched RTL
+       removed, 0 moved, equiv and rtl passed, and the equivalence
+       checker proved the ECO's netlist equal to the patched RTL
    * - E2
      - The clk_core leaves nearest the output stage belong to the gated
        convolution lanes. A counter clocked from one stops while the gate

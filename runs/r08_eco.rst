@@ -49,9 +49,10 @@ snapshot's 16 bits come on top of the counter and the handshake's 32.
 The script stops on any released register outside the list whose next
 state differs on the patterns: with pslverr_q left out of the list it
 stopped in its second round ("next state differs on registers not listed
-as changed: u_regs.pslverr_q"). eqcheck proved the ECO's final netlist
-equal to the patched RTL with scan_en held at 0 (``make eco-equiv``:
-EQUIVALENT, exit 0), and sign-off's equiv and rtl checks passed (below).
+as changed: u_regs.pslverr_q"). The equivalence checker proved the
+ECO's final netlist equal to the patched RTL with scan_en held at 0
+(``make eco-equiv``: EQUIVALENT, exit 0), and sign-off's equiv and rtl
+checks passed (below).
 
 Placement, clocks and scan
 --------------------------

@@ -16,6 +16,6 @@ r07a,2026-12-23,ec86bf4,finish,22.2,0,3578.0,8.2,4,,8605.7,"simplified RTL (49,8
 r07,2026-12-23,43c65c3,signoff,26.1,0,4402.7,9.9,1,0,8711.0,"macro clock chains up to three stages: every scheduled offset within 5.9 ps of plan; FIFO write clocks unscheduled (obs 31 ps late, clk_fe spread 34 ps); whole sign-off with --record: SIGNOFF FAIL on the faults check only (stale clock report sessions hid the planted offset fault), fixed; ir 1.58% VDD, 1.22% VSS; hold buffers 3.33%, SLVT 12.28%, insertion 269.1 ps; chains 8 x 1,266"
 r07-release,2026-12-23,43c65c3,signoff,26.1,0,4402.7,9.9,1,0,8711.0,"release run (--release) on the r07 database after the fault fix: SIGNOFF PASS, 30 passed, faults 5 of 5, record 19 of 19"
 v1.0-clone,2026-12-23,20dbed8,signoff,26.1,0,4402.7,9.9,1,0,8711.0,"fresh clone of tag v1.0 built from nothing by make signoff: final DEF identical to r07, own checks passed, SIGNOFF PASS 29 passed, record 19 of 19; make handoff built every view and its checks passed"
-r08,2026-12-23,c361344,signoff,19.6,0,3546.5,9.9,0,0,8760.1,"release 1.1 by ECO on r07: delta 70 registers + 284 logic cells, 84 removed, 102 nets reused (proved); 6 lockup latches, 13 scan buffers, chains 1,274-1,275; frozen 7 of 7, cells added 428, moved 0, nets rerouted 916; clk_core skew 18.4/18.8/21.1 ps, insertion 269.3 ps; whole sign-off of sic_clip with --record: SIGNOFF PASS, 29 passed; eqcheck EQUIVALENT"
+r08,2026-12-23,c361344,signoff,19.6,0,3546.5,9.9,0,0,8760.1,"release 1.1 by ECO on r07: delta 70 registers + 284 logic cells, 84 removed, 102 nets reused (proved); 6 lockup latches, 13 scan buffers, chains 1,274-1,275; frozen 7 of 7, cells added 428, moved 0, nets rerouted 916; clk_core skew 18.4/18.8/21.1 ps, insertion 269.3 ps; whole sign-off of sic_clip with --record: SIGNOFF PASS, 29 passed; equivalence check EQUIVALENT"
 r08-release,2026-12-23,c361344,signoff,19.6,0,3546.5,9.9,0,0,8760.1,"release run (--release) of sic_clip on the r08 database: SIGNOFF PASS, 30 passed, record 19 of 19, goals 8 of 8 (cells added 428 of 500, nets rerouted 916 of 1,316)"
 r08-clone,2026-12-23,7854293,signoff,19.6,0,3546.5,9.9,0,0,8760.1,"fresh clone of 7854293 built from nothing by make signoff: release 1.0 SIGNOFF PASS 29 passed, record 19 of 19; release 1.1 final DEF identical to r08, own checks passed, sign-off failed only record (no release 1.1 row at that commit); the clone at 1957f6d: SIGNOFF PASS sic_clip 29 passed, record 19 of 19"
