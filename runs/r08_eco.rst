@@ -249,8 +249,13 @@ Seen and left alone
 -------------------
 
 * The counter is the ripple adder that the release's synthesis settings
-  give; it sets the worst setup path of clk_core. The repair met it on
-  the ECO's cells alone.
+  give, and the repair met it on the ECO's cells alone. It does not set
+  the worst setup path of clk_core. In sign-off's reports that path is
+  ul_tready into the output stage's spare entry (u_out.spare_data[10],
+  +19.6 ps at SS), so every counter path has at least +19.6 ps there,
+  and the tables above give no slack for the counter's own paths. The
+  +16.5 ps at the end of the repair is the design's WNS on the flow's
+  own extraction and names no path.
 * The new flops take their scan enable from the nearest released flop's
   net (two new loads a net at most); the enable tree's widest net has 45
   loads, as at release 1.0's routed database, and is judged by sign-off's
