@@ -3,9 +3,10 @@ Interface
 
 This document says what is seen at the canceller's ports and registers.
 The arithmetic and the symbol handling that produce it are in
-:doc:`specification`. It covers releases 1.0 and 1.1. They have the same
-ports and differ only in the register map, where release 1.1 adds the
-clipped-bin count CLIP_BINS and sets INFO.REV to 1.
+:doc:`specification`. It covers releases 1.0, 1.1 and 1.2, which have the
+same ports. Release 1.1 adds the clipped-bin count CLIP_BINS to the
+register map and sets INFO.REV to 1. Release 1.2 is release 1.1 with
+clk_core at 1.2 GHz, and the last section says what that changes.
 
 Ports
 -----
@@ -284,7 +285,8 @@ Software reads INFO before it touches 0x02C. With REV = 0 (release 1.0),
 REV = 1 (release 1.1), a read of 0x02C returns the count, and a write gets
 apb_pslverr and changes nothing, as for every read-only register. At
 LANES = 6, for example, INFO reads 0x51C0_0006 in release 1.0 and
-0x51C0_0106 in release 1.1.
+0x51C0_0106 in release 1.1. Release 1.2 reads as release 1.1 (see
+Release 1.2: the 1.2 GHz speed grade).
 
 Requests that meet
 ------------------
@@ -340,3 +342,61 @@ complete.
      - A beat offered in the cycle a reset of its domain asserts
      - The beat may be taken and is then dropped with everything in
        flight.
+
+Release 1.2: the 1.2 GHz speed grade
+------------------------------------
+
+Release 1.2 is the canceller for the DFE SoC's faster part, whose
+radio-unit PLL runs clk_core at 1.2 GHz (833.3 ps). It is a new layout of
+release 1.1's RTL with the same function, so everything above that holds
+for release 1.1 holds for release 1.2, except the times in this section.
+clk_fe, clk_apb and scan_clk are unchanged, and so is every port's
+external delay in the table under Ports.
+
+Release 1.2 takes release 1.1's place in the SoC's layout without a
+change there. Its ports, pin places and pin order, outline, keep-out and
+routing layers are release 1.1's. Each functional clock's tree is built to
+release 1.1's mean arrival at the registers, within 10 ps at SS and at FF,
+so the port budgets count from the same time as in release 1.1 (run r08's
+means are under Clocks in :doc:`integration`).
+
+The register map is release 1.1's, and INFO.REV reads 1, as in release
+1.1. Release 1.2 adds no register, so software cannot tell release 1.1
+from release 1.2 by its registers. Software that needs the deadlines below
+in time must take the clk_core frequency from the SoC.
+
+The stream rules count their deadlines in clk_core cycles, and release 1.2
+keeps the counts, so in time the deadlines are 6.25% shorter.
+
+.. list-table:: Stream deadlines at both clocks
+   :header-rows: 1
+
+   * - Deadline
+     - Cycles
+     - Release 1.1, 1.125 GHz
+     - Release 1.2, 1.2 GHz
+   * - Partners complete, after the first receive beat reached the core
+     - 10,034
+     - 8.92 us
+     - 8.36 us
+   * - Estimate complete, after that beat
+     - 20,068
+     - 17.84 us
+     - 16.72 us
+   * - Transmit or observation data dropped without a receive symbol
+     - 20,068
+     - 17.84 us
+     - 16.72 us
+   * - Receive stream idle, without a receive beat
+     - 20,068
+     - 17.84 us
+     - 16.72 us
+
+For the SoC's transmit DFE, this means that a partner that is complete
+between 8.36 and 8.92 us after the symbol's first receive beat reached the
+core is cancelled by release 1.1 and left uncancelled by release 1.2. The
+symbol then leaves unchanged with ul_tuser[0] = 0 and is counted in
+ERR_PARTNER. The shortest symbol still lasts 8.92 us (10,703 cycles at
+1.2 GHz), so the deadlines stay within one and two shortest symbols, and
+the latency bound of :doc:`specification` (Cycle budget), 30,166 cycles,
+still holds. At 1.2 GHz it is 25.14 us, against 26.81 us in release 1.1.

@@ -14,8 +14,9 @@ see are in :doc:`interface`. This document gives the arithmetic, the
 symbol handling, the clocks and resets, and the sizes and margins that the
 implementation is held to. The reference model (``model/sic_model.py``)
 follows this document bit for bit, and the RTL follows the model. Release
-1.1 adds a clipped-bin counter, built as an ECO on release 1.0's layout,
-and the last section says what it changes.
+1.1 adds a clipped-bin counter, built as an ECO on release 1.0's layout.
+Release 1.2 is release 1.1's RTL laid out again for clk_core at 1.2 GHz.
+The last two sections say what each of them changes.
 
 Symbol pipeline
 ---------------
@@ -1174,3 +1175,80 @@ touch).
      - 428, 84, 916
    * - Sign-off verdict
      - SIGNOFF PASS, 29 passed (``--record``)
+
+Release 1.2: the 1.2 GHz speed grade
+------------------------------------
+
+The DFE SoC has a faster part whose radio-unit PLL runs clk_core at
+1.2 GHz (833.333 ps). Release 1.2 is the canceller for that part. It is a
+new layout of release 1.1's RTL, the copy that ``make eco-src`` writes
+from the released RTL and the patch in ``eco/``, with no further RTL
+change. Its function is therefore release 1.1's, with the arithmetic, the
+symbol handling and the registers above, CLIP_BINS included. It is
+synthesized, placed and routed anew from that copy at the faster clock,
+so the ECO steps of release 1.1 do not apply to it. Releases 1.0 and 1.1
+stay as they are, and make still rebuilds both.
+
+Only clk_core changes. clk_fe, clk_apb and scan_clk keep the periods in
+the table under Clocks, resets and modes, and every uncertainty, every
+port's external delay and every other target stays as this document gives
+it. Every crossing is bounded by one clk_core period, which is now
+833.333 ps.
+
+Release 1.2 takes release 1.1's place in the SoC's layout without a
+change there. It keeps release 1.1's ports, pin places and pin order,
+outline, keep-out and routing layers, and each functional clock's mean
+arrival at the registers, from which the port budgets count. The macros
+may sit elsewhere inside the outline where the paths need it. The
+register map is release 1.1's, and INFO.REV reads 1, as in release 1.1.
+No register is added, so software cannot tell release 1.1 from release
+1.2 by its registers. What the SoC sees is given in :doc:`interface`
+(Release 1.2: the 1.2 GHz speed grade).
+
+Deadlines at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~
+
+The sequencer counts its deadlines in clk_core cycles, and release 1.2
+keeps the counts, so in time they are 6.25% shorter than in release 1.1.
+The cycle limits on throughput and latency from the Cycle budget stay as
+well. The shortest symbol is fixed in time by the sample rate on clk_fe,
+so at 1.2 GHz it lasts 10,703 cycles. The limits, kept at 10,034 and
+30,166 cycles, are therefore stricter than limits taken from the shortest
+symbol at 1.2 GHz would be.
+
+.. list-table:: Deadlines and limits at both clocks
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, clk_core at 1.125 GHz
+     - Release 1.2, clk_core at 1.2 GHz
+   * - Partner deadline, from T0
+     - 10,034 cycles, 8.92 us
+     - 10,034 cycles, 8.36 us
+   * - Estimate deadline, from T0
+     - 20,068 cycles, 17.84 us
+     - 20,068 cycles, 16.72 us
+   * - Stale context, without a receive beat
+     - 20,068 cycles, 17.84 us
+     - 20,068 cycles, 16.72 us
+   * - Receive idle, without a receive beat
+     - 20,068 cycles, 17.84 us
+     - 20,068 cycles, 16.72 us
+   * - Shortest symbol
+     - 10,034 cycles, 8.92 us
+     - 10,703 cycles, 8.92 us
+   * - Symbol throughput, cycles between symbols
+     - at most 10,034 cycles, 8.92 us
+     - at most 10,034 cycles, 8.36 us
+   * - Latency bound, first receive bin to last cleaned beat
+     - 30,166 cycles, 26.81 us
+     - 30,166 cycles, 25.14 us
+
+The deadlines still lie within one and two shortest symbols, so the
+latency bound still holds. The transmit DFE of the SoC has less time for
+a late partner, though. A partner that is complete between 8.36 and
+8.92 us after T0 is in time for release 1.1, which cancels the symbol, and
+late for release 1.2, which sends the symbol unchanged and counts it in
+ERR_PARTNER. In the same way, transmit and observation data are dropped
+as stale after 16.72 us without a receive beat, and a receive outage of
+16.72 us makes the receive stream idle.
