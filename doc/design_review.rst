@@ -8,8 +8,12 @@ S6). After the first signed-off layout (run r06), a reading of the RTL,
 constraints, flow scripts, run records and bench notes added seven more
 (I1 to I7). Release 1.1, a clipped-bin counter built as an ECO on release
 1.0's routed database, changes the architecture, and a reading of its plan
-gave five more (E1 to E5). The table keeps each finding, what was done
+gave five more (E1 to E5). Release 1.2, the 1.2 GHz speed grade, lays out
+release 1.1's RTL again for a faster clk_core, and a reading of its plan
+added five more (G1 to G5). The table keeps each finding, what was done
 about it, and the test or run that covers it. Run r08 is the ECO's run.
+Release 1.2 has no run yet, so rows G1 to G5 name the checks that cover
+them and no result.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +314,83 @@ about it, and the test or run that covers it. Run r08 is the ECO's run.
        exceptions, with sign-off's frozen check and goals on the ECO's
        database; run r08: 94,396 fillers put back, 525 displaced, 657 new,
        frozen check 7 of 7 and goals 8 of 8
+   * - G1
+     - The plan put the grade's changes into files that the released
+       builds read: a new skew plan in the clock-tree settings, moved
+       macros in the macro settings, the new period in the released
+       clk_core and crossing constraints, or a new SDC file that the
+       constraint wildcard picks up. Each of them feeds release 1.0's
+       stages or release 1.1's ECO stages, so make rebuilds both releases
+       from changed inputs and their final DEFs no longer match r07's and
+       r08's. The grade's skew schedule would also overwrite release
+       1.1's, which ships with its views.
+     - high
+     - Everything of the grade is its own and is selected from one make
+       include: its SDC files outside the released ones, flow settings by
+       stage, design description, synthesis settings, skew schedule file
+       and build folder. No file that a released stage reads changes, and
+       ``make signoff`` compares the final DEFs of both releases with
+       r07's and r08's.
+     - ``make signoff`` from a clean clone, with release 1.0's and 1.1's
+       final DEF hashes against r07's and r08's in the grade's run record
+   * - G2
+     - The port budgets count from the block's mean clock arrival, for
+       clk_core about 262 ps at SS and 173 ps at FF in r08, and the plan
+       did not hold it for the new trees. A clk_core tree that lands
+       11 ps earlier makes transmit data that the SoC delivers 400 ps
+       after release 1.1's mean arrive 411 ps after the grade's, so the
+       block is 11 ps short inside while the grade's own sign-off passes.
+       A later mean costs the SoC setup on the uplink outputs and hold on
+       the transmit inputs at FF.
+     - high
+     - Each functional clock's tree is built to release 1.1's mean
+       arrival within 10 ps at SS and at FF. The clock report measures
+       it, and the integration notes state it.
+     - the clock report on the grade's database against r08's mean
+       arrivals
+   * - G3
+     - The plan read the release schedule's macro offsets as late, but
+       every clk_core macro is clocked 25 to 60 ps early (ring bank 0 at
+       201.9 ps against a mean of 261.9 ps at SS). Read as late, the
+       macro read paths looked short, and 269 + 60 = 329 ps of insertion
+       left 21 ps for a late lane group, below the 29.5 ps that the
+       shaped-tap broadcast needs, which would have ruled out a skew fix.
+       About 80 ps are in fact left.
+     - high
+     - The plan now says that the early macro clocks help the macro read
+       paths and cost the macro input setup paths (address, enables and
+       write data), which keep 833.3 - 25 - 60 - 50 = 698 ps, and that
+       about 80 ps remain above release 1.1's 269 ps of insertion for a
+       late group.
+     - the grade's skew schedule, each offset with its path and placed
+       and routed slack
+   * - G4
+     - The plan took its list of failing paths from release 1.0 (r07),
+       but the grade builds release 1.1. In r08 the CLIP_BINS counter is
+       a ripple adder under the release's synthesis settings and met
+       timing only through the ECO's repair, which ended at +16.5 ps, and
+       ul_tready into the output stage's spare entry was the worst path
+       at sign-off, +19.6 ps. With 55.6 ps less period those slacks fall
+       36 to 39 ps short, more than the 29.5 ps of the shaped-tap
+       broadcast, and the same settings would map the same adder.
+     - high
+     - The list starts from r08's reports. The grade's synthesis settings
+       map that adder for speed, and ul_tready's fanout (the skid's load
+       enables and the accepted-flag registers) is buffered and sized
+       from the east pins, where the output stage sits.
+     - the grade's placed timing report by path class and its sign-off
+       slack
+   * - G5
+     - The sequencer counts its deadlines in clk_core cycles. At 1.2 GHz
+       the partner deadline (10,034 cycles) is 8.36 us and the estimate,
+       stale-context and receive-idle limits (20,068 cycles) are 16.72 us,
+       against one and two shortest symbols of 8.92 and 17.84 us. A
+       partner that is complete 8.5 us after T0 is cancelled by release
+       1.1 and left uncancelled by the grade.
+     - medium
+     - No RTL change, since the grade keeps release 1.1's RTL. The
+       latency bound still holds, and the specification and the interface
+       give both times for the SoC's transmit DFE. The bench runs at the
+       grade's clock with the same cycle deadlines.
+     - the bench at 0.833333 ns, whose partner, lead and outage runs
+       judge the deadlines in cycles
