@@ -1,0 +1,132 @@
+# Release 1.2, the 1.2 GHz speed grade: release 1.1's RTL laid out anew with
+# clk_core at 833.3 ps, in release 1.1's footprint.
+#
+# The grade runs the released Makefile and stage scripts in a work folder of
+# its own. There flow/settings and constraints hold the grade's files, the
+# released ones where the grade keeps them, so no file that a released stage
+# reads changes and both releases still rebuild byte for byte. A grade stage
+# script in flow/grade_1200 takes the place of the released one of its name.
+
+ifndef GRADE_NESTED
+.PHONY: grade-src grade-work grade-synth grade-place grade-path-classes grade-final grade-gds grade-timing grade-congestion \
+        grade-check-floorplan grade-clock-report grade-cell-mix grade-scan-sim grade-reset-sim grade-checks \
+        grade-equiv grade-early grade-skew-schedule grade-handoff grade-signoff grade-signoff-timing \
+        grade-release-hashes
+
+GRADE_BUILD    := build/grade_1200
+GRADE_FILES    := flow/grade_1200
+GRADE_SDC_DIR  := constraints/grade_1200
+GRADE_SYNTH    := tools/synth_1200.tcl
+GRADE_SCHEDULE := signoff/skew_schedule_1200.csv
+GRADE_DESIGN   := $(GRADE_BUILD)/design.json
+GRADE_PERIOD   := 0.833333
+GRADE_WORK     := $(GRADE_BUILD)/work
+GRADE_VIEWS    := build/views_1200
+GRADE_SIGNOFF  := $(SIGNOFF)/sic_1200
+
+# The grade's design description: the patched copy's, at the grade's clock
+$(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
+	@mkdir -p $(GRADE_BUILD)
+	@python3 scripts/grade_design.py $(ECO_DESIGN) $@.new --period-ns $(GRADE_PERIOD) --sdc $(GRADE_SDC_DIR)/func.sdc
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "grade-src: $@ written"; fi
+grade-src: $(GRADE_DESIGN)
+
+# The work folder, laid anew on each call; only links, so nothing reruns
+# unless a linked file's content changed
+grade-work: $(GRADE_DESIGN)
+	@rm -rf $(GRADE_WORK)
+	@mkdir -p $(GRADE_WORK)/flow/settings $(GRADE_WORK)/tools $(GRADE_WORK)/signoff
+	@for entry in Makefile build doc eco model models rtl scripts tb tests; do \
+	  ln -s $(CURDIR)/$$entry $(GRADE_WORK)/$$entry; done
+	@ln -s $(CURDIR)/$(GRADE_SDC_DIR) $(GRADE_WORK)/constraints
+	@ln -s $(CURDIR)/$(GRADE_DESIGN) $(GRADE_WORK)/design.json
+	@for file in flow/*.tcl flow/*.mk flow/*.py flow/eco_clip; do \
+	  ln -s $(CURDIR)/$$file $(GRADE_WORK)/$$file; done
+	@for file in flow/settings/*.tcl; do \
+	  ln -s $(CURDIR)/$$file $(GRADE_WORK)/$$file; done
+	@for file in $(GRADE_FILES)/*.tcl; do \
+	  ln -sfn $(CURDIR)/$$file $(GRADE_WORK)/flow/$$(basename $$file); done
+	@for file in $(GRADE_FILES)/settings/*.tcl; do \
+	  ln -sfn $(CURDIR)/$$file $(GRADE_WORK)/flow/settings/$$(basename $$file); done
+	@for file in tools/*; do \
+	  ln -s $(CURDIR)/$$file $(GRADE_WORK)/$$file; done
+	@ln -sfn $(CURDIR)/$(GRADE_SYNTH) $(GRADE_WORK)/tools/synth.tcl
+	@ln -s $(CURDIR)/$(GRADE_SCHEDULE) $(GRADE_WORK)/signoff/skew_schedule.csv
+
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_WORK) ECO_NESTED=1 GRADE_NESTED=1 THREADS=$(THREADS) \
+	BUILD=$(GRADE_BUILD) SIGNOFF=$(GRADE_SIGNOFF) VIEWS=$(GRADE_VIEWS) SIM_BUILD=$(GRADE_BUILD)/simchecks
+
+# Synthesis and layout; the pins come from release 1.1's final DEF
+grade-synth: grade-work
+	@$(GRADE_MAKE) synth
+grade-place: grade-work $(ECO_BUILD)/final.odb
+	@$(GRADE_MAKE) place
+grade-timing: grade-place
+	@$(GRADE_MAKE) timing
+grade-congestion: grade-place
+	@$(GRADE_MAKE) congestion
+
+# Worst placed path of each path class, before the tree
+grade-path-classes: grade-place
+	@cd $(GRADE_WORK) && FLOW_BUILD=$(GRADE_BUILD) $(LAYOUT) scripts/path_classes.tcl > $(CURDIR)/$(GRADE_BUILD)/reports/path_classes.log 2>&1 \
+	  || { tail -n 30 $(CURDIR)/$(GRADE_BUILD)/reports/path_classes.log; exit 1; }
+	@grep -h "^path_classes:" $(GRADE_BUILD)/reports/path_classes.log
+grade-final: grade-work $(ECO_BUILD)/final.odb
+	@$(GRADE_MAKE) final
+grade-gds: grade-work $(ECO_BUILD)/final.odb
+	@$(GRADE_MAKE) gds
+
+# The project's own checks on the grade's database
+grade-check-floorplan: grade-gds
+	@$(GRADE_MAKE) CHECK_DEF=$(GRADE_BUILD)/final.def check-floorplan
+# The clock report, and each functional clock's mean arrival against
+# release 1.1's, from the same report on release 1.1's database
+grade-clock-report: grade-gds
+	@status=0; \
+	$(GRADE_MAKE) CLOCK_REPORT_RUN=$(CLOCK_REPORT_RUN) clock-report || status=1; \
+	$(MAKE) --no-print-directory eco-clock-report > $(GRADE_BUILD)/release_clock_report.log 2>&1 || status=1; \
+	tclsh scripts/mean_arrival.tcl $(ECO_BUILD)/reports/clock $(GRADE_BUILD)/reports/clock || status=1; \
+	exit $$status
+grade-cell-mix: grade-gds
+	@$(GRADE_MAKE) cell-mix
+grade-scan-sim: grade-gds
+	@$(GRADE_MAKE) SCAN_NETLIST=$(GRADE_BUILD)/final_cells.v scan-sim
+grade-reset-sim: grade-gds
+	@$(GRADE_MAKE) reset-sim
+
+grade-checks: grade-gds
+	@status=0; \
+	$(MAKE) --no-print-directory grade-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory grade-clock-report || status=1; \
+	$(MAKE) --no-print-directory grade-cell-mix || status=1; \
+	$(MAKE) --no-print-directory grade-scan-sim || status=1; \
+	$(MAKE) --no-print-directory grade-reset-sim || status=1; \
+	exit $$status
+
+grade-equiv: grade-place
+	@$(GRADE_MAKE) equiv
+
+# Constraints and taps on the synthesized netlist, as CI runs them
+grade-early: grade-synth
+	signoff run signoff/sic_1200.toml -j $(THREADS) --early $(GRADE_BUILD)/synth/sic_top.v --out $(GRADE_SIGNOFF)_early
+
+# Hand-off views of the grade, with its own skew schedule
+grade-skew-schedule: grade-gds
+	@$(GRADE_MAKE) CLOCK_REPORT_RUN=$(CLOCK_REPORT_RUN) skew-schedule
+grade-handoff: grade-gds
+	@$(GRADE_MAKE) handoff-views
+	python3 scripts/check_lef.py $(GRADE_VIEWS)/sic_top.lef $(ECO_BUILD)/final.def
+
+# The released final DEFs, which the grade's build leaves as they are
+grade-release-hashes: $(BUILD)/final.odb $(ECO_BUILD)/final.odb
+	@sha256sum $(BUILD)/final.def $(ECO_BUILD)/final.def
+
+# Sign-off of the grade, in a folder of its own
+grade-signoff: grade-gds
+	@status=0; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	signoff run signoff/sic_1200.toml -j $(THREADS) --out $(GRADE_SIGNOFF) || status=1; \
+	exit $$status
+grade-signoff-timing: grade-gds
+	signoff run signoff/sic_1200.toml -j $(THREADS) --only slack,electrical --out $(GRADE_SIGNOFF)_timing
+endif
