@@ -112,7 +112,8 @@ cell-mix: $(BUILD)/final.odb scripts/cell_mix.tcl
 	grep -h "^cell_mix:\|^PASS\|^FAIL" $(REPORTS)/cell_mix.log; exit $$status
 
 # Everything from a clean checkout: the layout to GDS, the own checks and the
-# sign-off command, each run even when one before it fails
+# sign-off command, each run even when one before it fails; release 1.0, then
+# release 1.1, the released DEFs against r07's and r08's, and the 1.2 GHz grade
 signoff: $(BUILD)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
@@ -121,6 +122,8 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	signoff run signoff/sic.toml -j $(THREADS) --out $(SIGNOFF)/sic || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-release-hashes || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
 # Timing and electrical checks alone, between layouts

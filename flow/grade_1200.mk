@@ -31,27 +31,23 @@ $(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "grade-src: $@ written"; fi
 grade-src: $(GRADE_DESIGN)
 
-# The work folder, laid anew on each call; only links, so nothing reruns
-# unless a linked file's content changed
+# The work folder: links only, so nothing reruns unless a linked file's
+# content changed. They are laid again in place on each call, never removed,
+# since a run may be working in the folder.
 grade-work: $(GRADE_DESIGN)
-	@rm -rf $(GRADE_WORK)
 	@mkdir -p $(GRADE_WORK)/flow/settings $(GRADE_WORK)/tools $(GRADE_WORK)/signoff
 	@for entry in Makefile build doc eco model models rtl scripts tb tests; do \
-	  ln -s $(CURDIR)/$$entry $(GRADE_WORK)/$$entry; done
-	@ln -s $(CURDIR)/$(GRADE_SDC_DIR) $(GRADE_WORK)/constraints
-	@ln -s $(CURDIR)/$(GRADE_DESIGN) $(GRADE_WORK)/design.json
-	@for file in flow/*.tcl flow/*.mk flow/*.py flow/eco_clip; do \
-	  ln -s $(CURDIR)/$$file $(GRADE_WORK)/$$file; done
-	@for file in flow/settings/*.tcl; do \
-	  ln -s $(CURDIR)/$$file $(GRADE_WORK)/$$file; done
+	  ln -sfn $(CURDIR)/$$entry $(GRADE_WORK)/$$entry; done
+	@ln -sfn $(CURDIR)/$(GRADE_SDC_DIR) $(GRADE_WORK)/constraints
+	@ln -sfn $(CURDIR)/$(GRADE_DESIGN) $(GRADE_WORK)/design.json
+	@for file in flow/*.tcl flow/*.mk flow/*.py flow/eco_clip flow/settings/*.tcl tools/*; do \
+	  ln -sfn $(CURDIR)/$$file $(GRADE_WORK)/$$file; done
 	@for file in $(GRADE_FILES)/*.tcl; do \
 	  ln -sfn $(CURDIR)/$$file $(GRADE_WORK)/flow/$$(basename $$file); done
 	@for file in $(GRADE_FILES)/settings/*.tcl; do \
 	  ln -sfn $(CURDIR)/$$file $(GRADE_WORK)/flow/settings/$$(basename $$file); done
-	@for file in tools/*; do \
-	  ln -s $(CURDIR)/$$file $(GRADE_WORK)/$$file; done
 	@ln -sfn $(CURDIR)/$(GRADE_SYNTH) $(GRADE_WORK)/tools/synth.tcl
-	@ln -s $(CURDIR)/$(GRADE_SCHEDULE) $(GRADE_WORK)/signoff/skew_schedule.csv
+	@ln -sfn $(CURDIR)/$(GRADE_SCHEDULE) $(GRADE_WORK)/signoff/skew_schedule.csv
 
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_WORK) ECO_NESTED=1 GRADE_NESTED=1 THREADS=$(THREADS) \
 	BUILD=$(GRADE_BUILD) SIGNOFF=$(GRADE_SIGNOFF) VIEWS=$(GRADE_VIEWS) SIM_BUILD=$(GRADE_BUILD)/simchecks
@@ -76,23 +72,30 @@ grade-final: grade-work $(ECO_BUILD)/final.odb
 grade-gds: grade-work $(ECO_BUILD)/final.odb
 	@$(GRADE_MAKE) gds
 
-# The project's own checks on the grade's database
-grade-check-floorplan: grade-gds
-	@$(GRADE_MAKE) CHECK_DEF=$(GRADE_BUILD)/final.def check-floorplan
+# The project's own checks on the grade's database, as it stands: make is
+# told to hold the databases (-o), so that a check never rebuilds them
+GRADE_HELD := -o $(GRADE_BUILD)/synth/sic_top.v -o $(GRADE_BUILD)/synth.sig -o $(GRADE_BUILD)/detail_place.odb \
+	-o $(GRADE_BUILD)/final.odb -o $(GRADE_BUILD)/final.gds
+grade-check-floorplan: grade-work
+	@$(GRADE_MAKE) $(GRADE_HELD) CHECK_DEF=$(GRADE_BUILD)/final.def check-floorplan
+
 # The clock report, and each functional clock's mean arrival against
 # release 1.1's, from the same report on release 1.1's database
-grade-clock-report: grade-gds
+grade-clock-report: grade-work
 	@status=0; \
-	$(GRADE_MAKE) CLOCK_REPORT_RUN=$(CLOCK_REPORT_RUN) clock-report || status=1; \
+	rm -rf $(GRADE_BUILD)/reports/clock; \
+	$(GRADE_MAKE) $(GRADE_HELD) CLOCK_REPORT_RUN=$(CLOCK_REPORT_RUN) clock-report || status=1; \
 	$(MAKE) --no-print-directory eco-clock-report > $(GRADE_BUILD)/release_clock_report.log 2>&1 || status=1; \
 	tclsh scripts/mean_arrival.tcl $(ECO_BUILD)/reports/clock $(GRADE_BUILD)/reports/clock || status=1; \
 	exit $$status
-grade-cell-mix: grade-gds
-	@$(GRADE_MAKE) cell-mix
-grade-scan-sim: grade-gds
-	@$(GRADE_MAKE) SCAN_NETLIST=$(GRADE_BUILD)/final_cells.v scan-sim
-grade-reset-sim: grade-gds
-	@$(GRADE_MAKE) reset-sim
+grade-cell-mix: grade-work
+	@$(GRADE_MAKE) $(GRADE_HELD) cell-mix
+grade-scan-sim: grade-work
+	@rm -rf $(GRADE_BUILD)/simchecks/scan
+	@$(GRADE_MAKE) $(GRADE_HELD) scan-sim
+grade-reset-sim: grade-work
+	@rm -rf $(GRADE_BUILD)/simchecks/reset
+	@$(GRADE_MAKE) $(GRADE_HELD) reset-sim
 
 grade-checks: grade-gds
 	@status=0; \
@@ -111,15 +114,18 @@ grade-early: grade-synth
 	signoff run signoff/sic_1200.toml -j $(THREADS) --early $(GRADE_BUILD)/synth/sic_top.v --out $(GRADE_SIGNOFF)_early
 
 # Hand-off views of the grade, with its own skew schedule
-grade-skew-schedule: grade-gds
-	@$(GRADE_MAKE) CLOCK_REPORT_RUN=$(CLOCK_REPORT_RUN) skew-schedule
+grade-skew-schedule: grade-work
+	@rm -rf $(GRADE_BUILD)/reports/clock
+	@$(GRADE_MAKE) $(GRADE_HELD) CLOCK_REPORT_RUN=$(CLOCK_REPORT_RUN) skew-schedule
 grade-handoff: grade-gds
-	@$(GRADE_MAKE) handoff-views
+	@$(GRADE_MAKE) $(GRADE_HELD) handoff-views
 	python3 scripts/check_lef.py $(GRADE_VIEWS)/sic_top.lef $(ECO_BUILD)/final.def
 
-# The released final DEFs, which the grade's build leaves as they are
+# The released final DEFs against the hashes of runs r07 and r08, since the
+# grade's build must leave both releases as they were
+GRADE_RELEASED_HASHES := runs/released_defs.sha256
 grade-release-hashes: $(BUILD)/final.odb $(ECO_BUILD)/final.odb
-	@sha256sum $(BUILD)/final.def $(ECO_BUILD)/final.def
+	@sha256sum --strict -c $(GRADE_RELEASED_HASHES)
 
 # Sign-off of the grade, in a folder of its own
 grade-signoff: grade-gds

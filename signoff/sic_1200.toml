@@ -84,3 +84,12 @@ reason = "scan flops, chains, their lockup latches and the scan enable tree are 
 start = "build/eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade drops into the SoC's layout in place of release 1.1, so its ports, every pin's layer, place and size, the pin order along each edge and the die outline are release 1.1's"
+
+# The floorplan check's routed rule for the scan enable: one enable buffer
+# of the grade's routed DEF made an inverter
+[[fault]]
+name = "scan_enable_inverted"
+build = "tclsh tests/faults/invert_scan_enable.tcl build/grade_1200/final.def"
+command = "make grade-check-floorplan"
+says = "FAIL scan_enable"
+needs = ["build/grade_1200/final.def", "build/grade_1200/scan_chains.tsv"]
