@@ -10,7 +10,7 @@
 ifndef GRADE_NESTED
 .PHONY: grade-src grade-work grade-synth grade-place grade-path-classes grade-final grade-gds grade-timing grade-congestion \
         grade-check-floorplan grade-clock-report grade-cell-mix grade-scan-sim grade-reset-sim grade-checks \
-        grade-equiv grade-early grade-skew-schedule grade-handoff grade-signoff grade-signoff-timing \
+        grade-equiv grade-early grade-integration-tables grade-skew-schedule grade-handoff grade-signoff grade-signoff-timing \
         grade-release-hashes
 
 GRADE_BUILD    := build/grade_1200
@@ -42,12 +42,14 @@ grade-work: $(GRADE_DESIGN)
 	@ln -sfn $(CURDIR)/$(GRADE_DESIGN) $(GRADE_WORK)/design.json
 	@for file in flow/*.tcl flow/*.mk flow/*.py flow/eco_clip flow/settings/*.tcl tools/*; do \
 	  ln -sfn $(CURDIR)/$$file $(GRADE_WORK)/$$file; done
-	@for file in $(GRADE_FILES)/*.tcl; do \
+	@for file in $(GRADE_FILES)/*.tcl; do [ -e "$$file" ] || continue; \
 	  ln -sfn $(CURDIR)/$$file $(GRADE_WORK)/flow/$$(basename $$file); done
-	@for file in $(GRADE_FILES)/settings/*.tcl; do \
+	@for file in $(GRADE_FILES)/settings/*.tcl; do [ -e "$$file" ] || continue; \
 	  ln -sfn $(CURDIR)/$$file $(GRADE_WORK)/flow/settings/$$(basename $$file); done
 	@ln -sfn $(CURDIR)/$(GRADE_SYNTH) $(GRADE_WORK)/tools/synth.tcl
 	@ln -sfn $(CURDIR)/$(GRADE_SCHEDULE) $(GRADE_WORK)/signoff/skew_schedule.csv
+	@ln -sfn $(CURDIR)/signoff/sic_1200.limits.toml $(GRADE_WORK)/signoff/sic.limits.toml
+	@ln -sfn $(CURDIR)/signoff/power.toml $(GRADE_WORK)/signoff/power.toml
 
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_WORK) ECO_NESTED=1 GRADE_NESTED=1 THREADS=$(THREADS) \
 	BUILD=$(GRADE_BUILD) SIGNOFF=$(GRADE_SIGNOFF) VIEWS=$(GRADE_VIEWS) SIM_BUILD=$(GRADE_BUILD)/simchecks
@@ -97,7 +99,7 @@ grade-reset-sim: grade-work
 	@rm -rf $(GRADE_BUILD)/simchecks/reset
 	@$(GRADE_MAKE) $(GRADE_HELD) reset-sim
 
-grade-checks: grade-gds
+grade-checks: grade-work
 	@status=0; \
 	$(MAKE) --no-print-directory grade-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory grade-clock-report || status=1; \
@@ -113,13 +115,23 @@ grade-equiv: grade-place
 grade-early: grade-synth
 	signoff run signoff/sic_1200.toml -j $(THREADS) --early $(GRADE_BUILD)/synth/sic_top.v --out $(GRADE_SIGNOFF)_early
 
-# Hand-off views of the grade, with its own skew schedule
+# Hand-off views of the grade, with its own skew schedule. Its LEF must be
+# release 1.1's, byte for byte: the same pins, outline and keep-out opening.
 grade-skew-schedule: grade-work
 	@rm -rf $(GRADE_BUILD)/reports/clock
 	@$(GRADE_MAKE) $(GRADE_HELD) CLOCK_REPORT_RUN=$(CLOCK_REPORT_RUN) skew-schedule
 grade-handoff: grade-gds
 	@$(GRADE_MAKE) $(GRADE_HELD) handoff-views
-	python3 scripts/check_lef.py $(GRADE_VIEWS)/sic_top.lef $(ECO_BUILD)/final.def
+	@$(MAKE) --no-print-directory handoff > $(GRADE_BUILD)/release_handoff.log 2>&1 || { tail -n 20 $(GRADE_BUILD)/release_handoff.log; exit 1; }
+	@if cmp -s $(VIEWS)/sic_top.lef $(GRADE_VIEWS)/sic_top.lef; then \
+	  echo "PASS lef: $(GRADE_VIEWS)/sic_top.lef equals release 1.1's $(VIEWS)/sic_top.lef"; \
+	else echo "FAIL lef: $(GRADE_VIEWS)/sic_top.lef differs from release 1.1's $(VIEWS)/sic_top.lef"; exit 1; fi
+
+# The integration notes' figure tables of the grade, from its build and sign-off
+grade-integration-tables: grade-work
+	$(if $(RUN),,$(error grade-integration-tables: give the run that made the build, e.g. RUN=r09))
+	@$(GRADE_MAKE) $(GRADE_HELD) RUN=$(RUN) SIGNOFF_REPORT=$(GRADE_SIGNOFF)/report.json \
+	  INTEGRATION_FIGURES=doc/integration_figures_1200.rst port-timing integration-tables
 
 # The released final DEFs against the hashes of runs r07 and r08, since the
 # grade's build must leave both releases as they were

@@ -6,7 +6,9 @@ load_stage macros
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# PINS section of the source DEF
+# PINS section of release 1.1's final DEF, so that the grade drops into the
+# SoC's layout in its place
+set pin_source_def build/eco/final.def
 set source [open $pin_source_def]
 set text [read $source]
 close $source
