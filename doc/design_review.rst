@@ -11,9 +11,8 @@ constraints, flow scripts, run records and bench notes added seven more
 gave five more (E1 to E5). Release 1.2, the 1.2 GHz speed grade, lays out
 release 1.1's RTL again for a faster clk_core, and a reading of its plan
 added five more (G1 to G5). The table keeps each finding, what was done
-about it, and the test or run that covers it. Run r08 is the ECO's run.
-Release 1.2 has no run yet, so rows G1 to G5 name the checks that cover
-them and no result.
+about it, and the test or run that covers it. Run r08 is the ECO's run,
+and run r09 the grade's first layout.
 
 .. list-table::
    :header-rows: 1
@@ -331,8 +330,10 @@ them and no result.
        and build folder. No file that a released stage reads changes, and
        ``make signoff`` compares the final DEFs of both releases with
        r07's and r08's.
-     - ``make signoff`` from a clean clone, with release 1.0's and 1.1's
-       final DEF hashes against r07's and r08's in the grade's run record
+     - run r09: both releases rebuilt from the committed files before the
+       grade's first stage, their final DEF hashes in
+       ``runs/released_defs.sha256``, which ``make signoff`` checks after
+       both releases and before the grade
    * - G2
      - The port budgets count from the block's mean clock arrival, for
        clk_core about 262 ps at SS and 173 ps at FF in r08, and the plan
@@ -346,8 +347,9 @@ them and no result.
      - Each functional clock's tree is built to release 1.1's mean
        arrival within 10 ps at SS and at FF. The clock report measures
        it, and the integration notes state it.
-     - the clock report on the grade's database against r08's mean
-       arrivals
+     - the clock report on the grade's database against release 1.1's
+       (``make grade-clock-report``); run r09: clk_core +5.6 ps at SS and
+       +5.2 ps at FF, clk_fe +0.7 and +2.5 ps, clk_apb -4.5 and -3.5 ps
    * - G3
      - The plan read the release schedule's macro offsets as late, but
        every clk_core macro is clocked 25 to 60 ps early (ring bank 0 at
@@ -362,8 +364,10 @@ them and no result.
        write data), which keep 833.3 - 25 - 60 - 50 = 698 ps, and that
        about 80 ps remain above release 1.1's 269 ps of insertion for a
        late group.
-     - the grade's skew schedule, each offset with its path and placed
-       and routed slack
+     - the grade's skew schedule (``signoff/skew_schedule_1200.csv``,
+       run r09), each offset with its path and placed and routed slack:
+       every offset within 4.4 ps of plan, the macro input paths at
+       +98.6 ps or more with their early clocks at placement
    * - G4
      - The plan took its list of failing paths from release 1.0 (r07),
        but the grade builds release 1.1. In r08 the CLIP_BINS counter is
@@ -378,8 +382,10 @@ them and no result.
        map that adder for speed, and ul_tready's fanout (the skid's load
        enables and the accepted-flag registers) is buffered and sized
        from the east pins, where the output stage sits.
-     - the grade's placed timing report by path class and its sign-off
-       slack
+     - the grade's placed timing report by path class (``make
+       grade-path-classes``) and its sign-off slack; run r09: the counter
+       +222.5 ps and ul_tready +69.3 ps at placement, setup +26.1 ps at
+       sign-off
    * - G5
      - The sequencer counts its deadlines in clk_core cycles. At 1.2 GHz
        the partner deadline (10,034 cycles) is 8.36 us and the estimate,
@@ -393,4 +399,6 @@ them and no result.
        give both times for the SoC's transmit DFE. The bench runs at the
        grade's clock with the same cycle deadlines.
      - the bench at 0.833333 ns, whose partner, lead and outage runs
-       judge the deadlines in cycles
+       judge the deadlines in cycles; run r09: lead and outage pass, and
+       partner fails only on the bench's own pass-through deadline, a
+       constant for 1.125 GHz (listed in ``tb/pending``)

@@ -31,6 +31,96 @@ the routed database of release 1.1 (run r08), the hand-off views and the
 skew schedule were written again from it, and the scan chains are nine
 flops longer at most, with six more lockup latches (Test, below).
 
+Release 1.2
+-----------
+
+Release 1.2 is the same canceller for the SoC's faster part, whose
+clk_core runs at 1.2 GHz (833.3 ps). It is a new layout of release 1.1's
+RTL, so its registers, ports and behaviour in clk_core cycles are release
+1.1's, and INFO.REV reads 1 as there (:doc:`interface`). clk_fe, clk_apb
+and scan_clk, every port's external delay and every uncertainty are
+unchanged. Its views come from run r09 (``make grade-handoff`` writes them
+into ``build/views_1200``), and its figure tables are in
+``doc/integration_figures_1200.rst`` (``make grade-integration-tables
+RUN=r09``).
+
+The grade drops into the SoC's layout in place of release 1.1 without a
+change there. It keeps the outline, every pin's layer, place and size, the
+pin order, the keep-out and its opening below M5, the routing layers and
+the M9 supply straps, and its LEF is release 1.1's byte for byte. Its
+sign-off holds ports, pins, pin order and outline against release 1.1's
+final DEF (the [frozen] check of ``signoff/sic_1200.toml``).
+
+The SoC's share of each port budget counts from the block's mean clock
+arrival, so the grade's trees were built to release 1.1's. They land
+within 6 ps of it at SS and FF, inside the 10 ps that the grade allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.1 (r08), SS / FF
+     - Release 1.2 (r09), SS / FF
+   * - clk_core
+     - 261.9 / 172.7 ps
+     - 267.5 / 177.9 ps
+   * - clk_fe
+     - 177.8 / 120.8 ps
+     - 178.5 / 123.3 ps
+   * - clk_apb
+     - 158.7 / 104.6 ps
+     - 154.2 / 101.1 ps
+
+At 833.3 ps the block's own share of each clk_core port budget is 55.6 ps
+shorter than at release 1.1. A west-edge input leaves the block 408 ps
+after the mean (833.3 - 400 - 25) and an uplink input or output 363 ps.
+The timing models at SS, TT and FF were written one corner a session from
+the grade's routed database, and agree with its own port timing within
+0.64 ps (72 comparisons). The scheduled SRAM pins keep release 1.1's
+offsets (``signoff/skew_schedule_1200.csv``, shipped with the views).
+
+.. include:: integration_figures_1200.rst
+   :start-after: .. part ports
+   :end-before: .. end ports
+
+.. include:: integration_figures_1200.rst
+   :start-after: .. part signoff_ports
+   :end-before: .. end signoff_ports
+
+.. include:: integration_figures_1200.rst
+   :start-after: .. part clocks
+   :end-before: .. end clocks
+
+The workload power is 77.7 mW against release 1.1's 72.8 mW, and the
+static drop is 1.70% on VDD and 1.32% on VSS, with each macro's power scaled by
+1.2/1.125 for the faster clock. Both rest on the SRAMs' typical-only
+models and are estimates. The supply pins and feed points are unchanged,
+so the SoC's grid keeps its connections and its share of the 3% limit.
+
+.. include:: integration_figures_1200.rst
+   :start-after: .. part power
+   :end-before: .. end power
+
+The sequencer counts its deadlines in clk_core cycles, so at 1.2 GHz they
+are 6.25% shorter in time: a partner must be complete within 8.36 us of a
+symbol's first receive beat (8.92 us at release 1.1), and the estimate,
+stale-context and receive-idle limits are 16.72 us (17.84 us). A partner
+that completes between 8.36 and 8.92 us is cancelled by release 1.1 and
+passes uncancelled through release 1.2. The transmit DFE must deliver
+partners within the shorter time to keep them cancelled. The latency
+bound still holds.
+
+For test, the grade's chains are laid out again: eight chains of 1,274 to
+1,275 flops with two lockup latches (chains 6 and 7, as in release 1.0),
+in the order of ``build/grade_1200/scan_chains.tsv``. The pattern set of
+release 1.1 does not apply.
+
+The bench fails two of its twelve runs at the grade's clock on its own
+pass-through deadline, a constant that counts the receive line in
+clk_core cycles at 1.125 GHz. The design is no later in time, but the
+bench, mutant, coverage and gate-level checks of the grade stay open
+(``tb/pending``), and release 1.2 is not signed off (README).
+
 Outline and layers
 ------------------
 

@@ -16,6 +16,23 @@ sic,setup_slack_ns,0.026132
 sic,synth_cells,49828
 sic,timed_endpoints,43496
 sic,wire_length_um,399053
+sic_1200,bench_latency_cycles,13593
+sic_1200,bench_power_from_ns,20701
+sic_1200,bench_power_to_ns,73840
+sic_1200,bench_symbol_cycles,7964
+sic_1200,cell_area_um2,8780.4
+sic_1200,core_area_um2,43309
+sic_1200,die_area_um2,44231.6
+sic_1200,excepted_endpoints,494
+sic_1200,exceptions,15
+sic_1200,hold_slack_ns,0.010537
+sic_1200,max_delays_ns,0.833333
+sic_1200,period_ns,0.833333
+sic_1200,power_mw,77.7441
+sic_1200,setup_slack_ns,0.026092
+sic_1200,synth_cells,49880
+sic_1200,timed_endpoints,43775
+sic_1200,wire_length_um,400173
 sic_clip,bench_latency_cycles,13516
 sic_clip,bench_power_from_ns,20701
 sic_clip,bench_power_to_ns,77315
