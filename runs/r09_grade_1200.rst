@@ -210,6 +210,12 @@ with ``--record`` ended (``runs/r09_signoff_report.txt``)::
     PASS  faults       1 of 1 items passed
     SIGNOFF OPEN sic_1200 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, record
 
+The release run that followed (``--release``,
+``runs/r09_release_report.txt``) passed the record check (19 of 19
+figures within 2%), goals and faults, and ended ``SIGNOFF FAIL sic_1200:
+27 passed; failed: bench, coverage, mutants, gatesim``, because a release
+run accepts no open row.
+
 Its figures: setup +26.1 ps in func at SS (u_obsref.beat_data_q[17] to
 square_q[1][22]), hold +10.5 ps at FF, shift setup +3,448 ps at SS, static
 drop 1.70% on VDD and 1.32% on VSS, workload power 77.7 mW, 0 router and
