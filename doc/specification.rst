@@ -1199,7 +1199,8 @@ Release 1.2 takes release 1.1's place in the SoC's layout without a
 change there. It keeps release 1.1's ports, pin places and pin order,
 outline, keep-out and routing layers, and each functional clock's mean
 arrival at the registers, from which the port budgets count. The macros
-may sit elsewhere inside the outline where the paths need it. The
+may sit elsewhere inside the outline where the paths need it, though in
+run r09 none moved, because no macro path came near its limit. The
 register map is release 1.1's, and INFO.REV reads 1, as in release 1.1.
 No register is added, so software cannot tell release 1.1 from release
 1.2 by its registers. What the SoC sees is given in :doc:`interface`
