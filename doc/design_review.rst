@@ -333,7 +333,8 @@ and run r09 the grade's first layout.
      - run r09: both releases rebuilt from the committed files before the
        grade's first stage, their final DEF hashes in
        ``runs/released_defs.sha256``, which ``make signoff`` checks after
-       both releases and before the grade
+       both releases and before the grade; a fresh clone of 29dd3ac
+       ran ``make signoff``, and both hashes matched
    * - G2
      - The port budgets count from the block's mean clock arrival, for
        clk_core about 262 ps at SS and 173 ps at FF in r08, and the plan

@@ -225,6 +225,14 @@ enable failed the floorplan check in the project's copy as it should. The
 rtl check settled 826 of 32,392 compare points (lane products) by 20,000
 random cycles, not by proof, as at release 1.0.
 
+A fresh clone of commit 29dd3ac, with no build, ran ``make signoff``.
+Release 1.0 ended ``SIGNOFF PASS sic: 30 passed``, release 1.1 ``SIGNOFF
+PASS sic_clip: 30 passed``, both final DEFs matched
+``runs/released_defs.sha256``, the grade's final DEF came out byte for
+byte as r09's with its own checks passing, and its sign-off ended
+``SIGNOFF OPEN sic_1200 (not signed off): 27 passed; open: bench,
+coverage, mutants, gatesim`` (record 19 of 19).
+
 Not done or left open
 ---------------------
 

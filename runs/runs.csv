@@ -21,3 +21,4 @@ r08-release,2026-12-23,c361344,signoff,19.6,0,3546.5,9.9,0,0,8760.1,"release run
 r08-clone,2026-12-23,7854293,signoff,19.6,0,3546.5,9.9,0,0,8760.1,"fresh clone of 7854293 built from nothing by make signoff: release 1.0 SIGNOFF PASS 29 passed, record 19 of 19; release 1.1 final DEF identical to r08, own checks passed, sign-off failed only record (no release 1.1 row at that commit); the clone at 1957f6d: SIGNOFF PASS sic_clip 29 passed, record 19 of 19"
 r09,2026-12-24,56e6240,signoff,26.1,0,3447.7,10.5,0,0,8780.4,"release 1.2, the 1.2 GHz grade of release 1.1's RTL: synthesis at 833.3 ps 49,889 cells, placed +6.7 ps ideal clocks at 51.9%, pins of r08; mean arrivals within 5.6 ps of r08's; skew 21.0/13.9/14.0 ps, insertion 280.4 ps, offsets within 4.4 ps of plan; hold buffers 3.31%, SLVT 20.68%; ir 1.70/1.32%, 77.7 mW; own checks passed; whole sign-off with --record: SIGNOFF OPEN, 26 passed, bench runs reset_transfer and partner fail on the bench's 1.125 GHz pass-through deadline (tb/pending)"
 r09-release,2026-12-24,c3716a8,signoff,26.1,0,3447.7,10.5,0,0,8780.4,"release run (--release) of sic_1200 on the r09 database: SIGNOFF FAIL, 27 passed, record 19 of 19, goals 4 of 4, faults 1 of 1; failed bench, gatesim, coverage and mutants, the open rows of tb/pending, which a release run does not accept"
+r09-clone,2026-12-24,29dd3ac,signoff,26.1,0,3447.7,10.5,0,0,8780.4,"fresh clone of 29dd3ac, no build, make signoff: release 1.0 SIGNOFF PASS 30 passed, release 1.1 SIGNOFF PASS 30 passed, both final DEFs equal to runs/released_defs.sha256, the grade's final DEF equal to r09's, its own checks passed, SIGNOFF OPEN sic_1200 27 passed (record 19 of 19), open bench, coverage, mutants, gatesim"
