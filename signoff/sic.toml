@@ -117,3 +117,11 @@ command = "make -o build/flow/synth/sic_top.v reset-sim"
 says = "unknown: ul_tlast"
 needs = ["build/flow/synth/sic_top.v"]
 release = true
+
+# The bench's pass-through deadline: ul held back for 200 clk_core cycles once
+# a symbol with such a deadline starts to leave, past the deadline's margin of
+# 110 cycles
+[[fault]]
+name = "late_pass_through"
+patch = "tests/faults/late_pass_through.patch"
+fails = "bench:run/test=reset_transfer,cases=cases"

@@ -93,3 +93,13 @@ build = "tclsh tests/faults/invert_scan_enable.tcl build/grade_1200/final.def"
 command = "make grade-check-floorplan"
 says = "FAIL scan_enable"
 needs = ["build/grade_1200/final.def", "build/grade_1200/scan_chains.tsv"]
+
+# The bench's pass-through deadline at the grade's clock: ul held back for 200
+# clk_core cycles once a symbol with such a deadline starts to leave, past the
+# deadline's margin of 110 cycles. The grade's bench is the patched copy, which
+# make eco-src lays anew from the faulty bench.
+[[fault]]
+name = "late_pass_through"
+patch = "tests/faults/late_pass_through.patch"
+build = "make eco-src"
+fails = "bench:run/test=reset_transfer,cases=cases"

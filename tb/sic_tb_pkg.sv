@@ -22,7 +22,6 @@ package sic_tb_pkg;
   localparam int EST_MAC_CYCLES    = 16 * 480 + 240;
   localparam int EST_BUDGET        = 8000;
   localparam int PASS_CYCLES       = UL_BEATS + 64;
-  localparam int RX_LINE_CYCLES    = 1813;
 
   // After a reset the receive stream is idle until its first beat, and
   // observation and transmit beats that come earlier are dropped. Every
@@ -68,6 +67,13 @@ package sic_tb_pkg;
 
   // clk_core period, set once by the top
   real core_period_ns = 0.888889;
+
+  // The receive line lasts RX_BINS clk_fe periods. In clk_core cycles it
+  // follows the run's clk_core period, rounded up: with clk_fe at 491.52 MHz,
+  // 1,813 cycles at 0.888889 ns and 1,934 at 0.833333 ns.
+  function automatic int rx_line_cycles(real fe_period_ns);
+    return $rtoi($ceil(RX_BINS * fe_period_ns / core_period_ns));
+  endfunction
 
   // failures of the run
   int unsigned failures = 0;

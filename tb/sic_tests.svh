@@ -21,6 +21,57 @@ class sic_tests;
     return slot(n) + cycles(TX_LAG_CYCLES);
   endfunction
 
+  // Pass-through deadlines, counted from a symbol's first receive bin to its
+  // last beat on ul. A symbol that passes without waiting for partners leaves
+  // within the receive line, its output beats with their slack and the FIFO's
+  // depth; one whose partners never come, within the partner deadline in
+  // their place. Each symbol given a deadline is kept, so that the run can
+  // print the worst margin under each.
+  bench_symbol deadline_symbols[$];
+  string       deadline_terms[int];
+
+  function automatic int rx_line_deadline();
+    return rx_line_cycles(FE_PERIOD_NS) + PASS_CYCLES + FIFO_DEPTH;
+  endfunction
+
+  function automatic void set_deadline(bench_symbol symbol, int deadline, string terms);
+    symbol.deadline_cycles = deadline;
+    deadline_symbols.push_back(symbol);
+    deadline_terms[deadline] = terms;
+  endfunction
+
+  function automatic void set_rx_line_deadline(bench_symbol symbol);
+    set_deadline(symbol, rx_line_deadline(),
+                 $sformatf("receive line %0d + output %0d + FIFO %0d, clk_core %0.6f ns, clk_fe %0.6f ns",
+                           rx_line_cycles(FE_PERIOD_NS), PASS_CYCLES, FIFO_DEPTH, core_period_ns, FE_PERIOD_NS));
+  endfunction
+
+  function automatic void report_deadlines();
+    int worst[int];
+    int left[int];
+    int given[int];
+    foreach (deadline_symbols[i]) begin
+      bench_symbol symbol = deadline_symbols[i];
+      int          deadline = symbol.deadline_cycles;
+      int          margin;
+      if (!given.exists(deadline)) begin
+        given[deadline] = 0;
+        left[deadline] = 0;
+      end
+      given[deadline]++;
+      if (symbol.rx_started && symbol.ul_done) begin
+        margin = deadline - core_cycles(symbol.rx_first, symbol.ul_last);
+        if (left[deadline] == 0 || margin < worst[deadline])
+          worst[deadline] = margin;
+        left[deadline]++;
+      end
+    end
+    foreach (given[deadline])
+      note($sformatf("pass-through deadline %0d cycles (%s): %0d of %0d symbols left, worst margin %s",
+                     deadline, deadline_terms[deadline], left[deadline], given[deadline],
+                     left[deadline] > 0 ? $sformatf("%0d cycles", worst[deadline]) : "none"));
+  endfunction
+
   task automatic wait_until(realtime moment);
     if (moment > $realtime)
       #(moment - $realtime);
@@ -995,7 +1046,7 @@ class sic_tests;
     bench_symbol symbol = make(number, UNCANCELLED);
     void'(send(RX, symbol, $realtime));
     if (!enabled)
-      symbol.deadline_cycles = RX_LINE_CYCLES + PASS_CYCLES + FIFO_DEPTH;
+      set_rx_line_deadline(symbol);
     return symbol;
   endfunction
 
@@ -1065,7 +1116,7 @@ class sic_tests;
     u_obs_source.abort();
     #(core ? CORE_RESET_MIN_NS : FE_RESET_MIN_NS);
     restarted = make(number + 1, UNCANCELLED);
-    restarted.deadline_cycles = RX_LINE_CYCLES + PASS_CYCLES + FIFO_DEPTH;
+    set_rx_line_deadline(restarted);
     void'(send(RX, restarted, $realtime));
     void'(send(OBS, restarted, $realtime));
     if (core)
@@ -1355,6 +1406,8 @@ class sic_tests;
     bench_symbol disabled;
     stream_burst after_enable[3];
     int          pass_deadline = PARTNER_DEADLINE + PASS_CYCLES + FIFO_DEPTH;
+    string       partner_terms = $sformatf("partner deadline %0d + output %0d + FIFO %0d", PARTNER_DEADLINE,
+                                           PASS_CYCLES, FIFO_DEPTH);
 
     startup();
     set_enable(1);
@@ -1365,7 +1418,7 @@ class sic_tests;
       symbols[n] = send_symbol(n, CANCELLED, slot(n), tx_time(n));
     for (int n = 5; n <= 9; n++) begin
       symbols[n] = make(n, UNCANCELLED);
-      symbols[n].deadline_cycles = pass_deadline;
+      set_deadline(symbols[n], pass_deadline, partner_terms);
       void'(send(RX, symbols[n], slot(n)));
       void'(send(OBS, symbols[n], slot(n)));
     end
@@ -1374,7 +1427,7 @@ class sic_tests;
     // unchanged, and the late beats are taken and dropped while it is still
     // in the block.
     symbols[10] = make(10, UNCANCELLED);
-    symbols[10].deadline_cycles = pass_deadline;
+    set_deadline(symbols[10], pass_deadline, partner_terms);
     void'(send(RX, symbols[10], slot(10)));
     void'(send(OBS, symbols[10], slot(10)));
     void'(send(LKG, symbols[10], tx_time(10)));
@@ -1451,7 +1504,7 @@ class sic_tests;
     set_enable(0);
     t_base = $realtime + 100.0 - cycles(27.0 * SYMBOL_CYCLES);
     disabled = make(27, UNCANCELLED);
-    disabled.deadline_cycles = RX_LINE_CYCLES + PASS_CYCLES + FIFO_DEPTH;
+    set_rx_line_deadline(disabled);
     void'(send(RX, disabled, slot(27)));
     after_enable[0] = send(OBS, disabled, slot(27) + cycles(600) - OBS_LAG_NS);
     after_enable[1] = send(REF, disabled, slot(27) + cycles(600));
@@ -1574,5 +1627,6 @@ class sic_tests;
       "cut":            test_cut();
       default:          fail($sformatf("no test named %s", name));
     endcase
+    report_deadlines();
   endtask
 endclass
