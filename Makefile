@@ -126,6 +126,7 @@ include flow/backend.mk
 RUN                 ?=
 SIGNOFF_REPORT      ?= $(SIGNOFF)/sic/report.json
 INTEGRATION_FIGURES := doc/integration_figures.rst
+INTEGRATION_TARGET  ?= integration-tables
 UNIT_PICTURE        := doc/placement_units.png
 
 $(REPORTS)/port_timing.tsv: $(BUILD)/final.odb scripts/port_timing.tcl $(SDC_FILES) flow/settings/pins.tcl
@@ -137,7 +138,7 @@ port-timing: $(REPORTS)/port_timing.tsv
 integration-tables: scripts/integration_tables.py $(REPORTS)/port_timing.tsv
 	$(if $(RUN),,$(error integration-tables: give the run that made the build, e.g. RUN=r06))
 	python3 scripts/integration_tables.py --run $(RUN) --report $(SIGNOFF_REPORT) --build $(BUILD) \
-		--output $(INTEGRATION_FIGURES)
+		--target $(INTEGRATION_TARGET) --output $(INTEGRATION_FIGURES)
 
 unit-picture: $(PLACED).def scripts/unit_picture.py
 	$(if $(RUN),,$(error unit-picture: give the run that made the build, e.g. RUN=r06))

@@ -11,7 +11,7 @@ ifndef GRADE_NESTED
 .PHONY: grade-src grade-work grade-synth grade-place grade-path-classes grade-final grade-gds grade-timing grade-congestion \
         grade-check-floorplan grade-clock-report grade-cell-mix grade-scan-sim grade-reset-sim grade-checks \
         grade-equiv grade-early grade-integration-tables grade-skew-schedule grade-handoff grade-signoff grade-signoff-timing \
-        grade-release-hashes
+        grade-release-hashes grade-picture
 
 GRADE_BUILD    := build/grade_1200
 GRADE_FILES    := flow/grade_1200
@@ -74,6 +74,13 @@ grade-final: grade-work $(ECO_BUILD)/final.odb
 grade-gds: grade-work $(ECO_BUILD)/final.odb
 	@$(GRADE_MAKE) gds
 
+# The grade's routed layout, drawn as doc-picture draws a release's
+# (doc/layout_1200.png is this target's output)
+grade-picture: grade-final flow/picture.tcl scripts/thumbnail.py
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(GRADE_BUILD)/final.def PICTURE_PNG=$(GRADE_BUILD)/final_full.ppm \
+	$(OPENROAD) flow/picture.tcl > $(GRADE_BUILD)/doc_picture.log 2>&1
+	@python3 scripts/thumbnail.py $(GRADE_BUILD)/final_full.ppm doc/layout_1200.png 4
+
 # The project's own checks on the grade's database, as it stands: make is
 # told to hold the databases (-o), so that a check never rebuilds them
 GRADE_HELD := -o $(GRADE_BUILD)/synth/sic_top.v -o $(GRADE_BUILD)/synth.sig -o $(GRADE_BUILD)/detail_place.odb \
@@ -131,12 +138,14 @@ grade-handoff: grade-gds
 grade-integration-tables: grade-work
 	$(if $(RUN),,$(error grade-integration-tables: give the run that made the build, e.g. RUN=r09))
 	@$(GRADE_MAKE) $(GRADE_HELD) RUN=$(RUN) SIGNOFF_REPORT=$(GRADE_SIGNOFF)/report.json \
-	  INTEGRATION_FIGURES=doc/integration_figures_1200.rst port-timing integration-tables
+	  INTEGRATION_FIGURES=doc/integration_figures_1200.rst INTEGRATION_TARGET=grade-integration-tables \
+	  port-timing integration-tables
 
-# The released final DEFs against the hashes of runs r07 and r08, since the
-# grade's build must leave both releases as they were
+# The released final DEFs against their hashes: releases 1.0 and 1.1 (runs
+# r07 and r08), which the grade's build must leave as they were, and release
+# 1.2 (the grade's layout of run r09, signed off in run r10)
 GRADE_RELEASED_HASHES := runs/released_defs.sha256
-grade-release-hashes: $(BUILD)/final.odb $(ECO_BUILD)/final.odb
+grade-release-hashes: $(BUILD)/final.odb $(ECO_BUILD)/final.odb grade-gds
 	@sha256sum --strict -c $(GRADE_RELEASED_HASHES)
 
 # Sign-off of the grade, in a folder of its own
