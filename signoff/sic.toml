@@ -124,4 +124,4 @@ release = true
 [[fault]]
 name = "late_pass_through"
 patch = "tests/faults/late_pass_through.patch"
-fails = "bench:run/test=reset_transfer,cases=cases"
+fails = "bench:run/test=reset_transfer"
