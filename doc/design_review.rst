@@ -10,9 +10,11 @@ constraints, flow scripts, run records and bench notes added seven more
 1.0's routed database, changes the architecture, and a reading of its plan
 gave five more (E1 to E5). Release 1.2, the 1.2 GHz speed grade, lays out
 release 1.1's RTL again for a faster clk_core, and a reading of its plan
-added five more (G1 to G5). The table keeps each finding, what was done
-about it, and the test or run that covers it. Run r08 is the ECO's run,
-and run r09 the grade's first layout.
+added five more (G1 to G5). Run r09, the grade's first layout, found one
+more that the reading had not (G5's follow-up). The table keeps each
+finding, what was done about it, and the test or run that covers it. Run
+r08 is the ECO's run, run r09 the grade's first layout, and run r10 the
+grade's sign-off with the corrected bench.
 
 .. list-table::
    :header-rows: 1
@@ -402,4 +404,25 @@ and run r09 the grade's first layout.
      - the bench at 0.833333 ns, whose partner, lead and outage runs
        judge the deadlines in cycles; run r09: lead and outage pass, and
        partner fails only on the bench's own pass-through deadline, a
-       constant for 1.125 GHz (listed in ``tb/pending``)
+       constant for 1.125 GHz (G5's follow-up); run r10: all twelve runs
+       pass at 0.833333 ns
+   * - G5, follow-up
+     - The bench counts the receive line in a pass-through symbol's
+       deadline as a constant 1,813 clk_core cycles (792 bins at
+       491.52 MHz, at 1.125 GHz). At 0.833333 ns the line lasts 1,934
+       cycles, so the deadline falls 121 cycles short, and uncancelled
+       symbols that leave after 2,347 cycles (1,956 ns, earlier in time
+       than release 1.1's 1,980 ns) fail reset_transfer and partner. The
+       reading of G5 checked the sequencer's cycle deadlines but not the
+       bench's own constants.
+     - medium
+     - The bench works the line's length out from the clk_fe and clk_core
+       periods, rounded up (1,813 at 1.125 GHz, 1,934 at 1.2 GHz), so the
+       deadline is 2,337 cycles as released and 2,458 at the grade's
+       clock. Nothing else in the bench changed.
+     - the bench at both clocks, which prints each pass-through deadline
+       with its worst margin (run r10: 110 cycles at 1.125 GHz and at
+       1.2 GHz); the planted fault late_pass_through in
+       ``signoff/sic.toml`` and ``signoff/sic_1200.toml``, which holds
+       such a symbol back by 200 cycles; and the grade's whole sign-off
+       with coverage and mutants at 1.2 GHz (run r10)

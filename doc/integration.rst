@@ -115,12 +115,6 @@ For test, the grade's chains are laid out again: eight chains of 1,274 to
 in the order of ``build/grade_1200/scan_chains.tsv``. The pattern set of
 release 1.1 does not apply.
 
-The bench fails two of its twelve runs at the grade's clock on its own
-pass-through deadline, a constant that counts the receive line in
-clk_core cycles at 1.125 GHz. The design is no later in time, but the
-bench, mutant, coverage and gate-level checks of the grade stay open
-(``tb/pending``), and release 1.2 is not signed off (README).
-
 Outline and layers
 ------------------
 

@@ -372,14 +372,21 @@ Cycle budget
 
    * - Step
      - Cycles (clk_core)
-   * - Receive symbol at the clk_fe line rate
-     - 792 x 1,125 / 491.52 = 1,813
+   * - Receive symbol at the clk_fe line rate (the receive line, 792
+       clk_fe periods, rounded up to whole cycles)
+     - 792 x 1,125 / 491.52 = 1,813 at 1.125 GHz; 792 x 1,200 / 491.52 =
+       1,934 at 1.2 GHz (release 1.2)
    * - Estimate, start to last tap written (EST_CYCLES)
      - 16 x 480 + 240 = 7,920 MAC cycles, at most 8,000 in all
    * - Convolution and output of a symbol, no back-pressure
      - 792 x 33 / LANES + at most 64 (6,598 at LANES = 4)
    * - Uncancelled symbol's output, no back-pressure
      - 396 + at most 64
+   * - Pass-through deadline, first receive bin to last beat, of a symbol
+       that leaves uncancelled without waiting for partners: the receive
+       line, the output above and the 64-entry FIFO
+     - 1,813 + 460 + 64 = 2,337 at 1.125 GHz; 1,934 + 460 + 64 = 2,458 at
+       1.2 GHz
    * - Shortest symbol (4,096 + 288 samples at 491.52 MHz)
      - 10,034
    * - Latency bound, first receive bin to last cleaned beat
@@ -1244,6 +1251,19 @@ symbol at 1.2 GHz would be.
    * - Latency bound, first receive bin to last cleaned beat
      - 30,166 cycles, 26.81 us
      - 30,166 cycles, 25.14 us
+   * - Receive line, 792 bins on clk_fe
+     - 1,813 cycles, 1.61 us
+     - 1,934 cycles, 1.61 us
+   * - Pass-through deadline, first receive bin to last beat
+     - 2,337 cycles, 2.08 us
+     - 2,458 cycles, 2.05 us
+
+The receive line is fixed in time by clk_fe, so in cycles it follows the
+clk_core period, and the pass-through deadline with it. It is the one
+figure of the table that is not kept in cycles: 2,337 cycles at 1.2 GHz
+would end 1.95 us after the first receive bin, 0.10 us short of the
+2.05 us that the receive line, the output and the FIFO's depth take at
+that clock.
 
 The deadlines still lie within one and two shortest symbols, so the
 latency bound still holds. The transmit DFE of the SoC has less time for
