@@ -102,4 +102,4 @@ needs = ["build/grade_1200/final.def", "build/grade_1200/scan_chains.tsv"]
 name = "late_pass_through"
 patch = "tests/faults/late_pass_through.patch"
 build = "make eco-src"
-fails = "bench:run/test=reset_transfer"
+fails = "bench:run/test=reset_transfer,cases=cases"
