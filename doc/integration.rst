@@ -39,10 +39,11 @@ clk_core runs at 1.2 GHz (833.3 ps). It is a new layout of release 1.1's
 RTL, so its registers, ports and behaviour in clk_core cycles are release
 1.1's, and INFO.REV reads 1 as there (:doc:`interface`). clk_fe, clk_apb
 and scan_clk, every port's external delay and every uncertainty are
-unchanged. Its views come from run r09 (``make grade-handoff`` writes them
-into ``build/views_1200``), and its figure tables are in
-``doc/integration_figures_1200.rst`` (``make grade-integration-tables
-RUN=r09``).
+unchanged. Its views come from the layout of run r09, signed off in run
+r10 (``make grade-handoff`` writes them into ``build/views_1200``), and its
+figure tables are in ``doc/integration_figures_1200.rst`` (``make
+grade-integration-tables RUN=r10``, from r10's sign-off of that
+database).
 
 The grade drops into the SoC's layout in place of release 1.1 without a
 change there. It keeps the outline, every pin's layer, place and size, the
