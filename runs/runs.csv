@@ -25,3 +25,4 @@ r09-clone,2026-12-24,29dd3ac,signoff,26.1,0,3447.7,10.5,0,0,8780.4,"fresh clone 
 r10-releases,2026-12-24,4473a5b,signoff,26.1,0,4402.7,9.9,1,0,8711.0,"releases 1.0 and 1.1 signed off again with the corrected bench (receive line from the clock periods, deadline 2,337 at 1.125 GHz as released, worst margin 110 cycles): sic whole 29 passed and failed only faults on the new fault's bench item name, then --only faults 5 of 5 with the name corrected; sic_clip SIGNOFF PASS 30 passed, record 19 of 19 (release 1.1's figures: setup +19.6 ps, shift +3,546.5 ps, 8,760.1 um2); final DEFs equal to runs/released_defs.sha256; the figures here are release 1.0's"
 r10,2026-12-24,ec15916,signoff,26.1,0,3447.7,10.5,0,0,8780.4,"release 1.2 signed off from r09's layout (final DEF aed3a2f8...): bench at 0.833333 ns 12 of 12 runs (deadline 2,458, worst margin 110 cycles, -11 before), gatesim 24 of 24, coverage 99.697% lines and 99.342% branches, mutants 30 of 30 and 20 of 20, equivalence checker EQUIVALENT on the placed netlist, own checks passed, faults 2 of 2 (late pass-through, inverted scan enable); --record SIGNOFF PASS sic_1200 30 passed, runs/signoff.csv unchanged; abstract 72 within 0.64 ps, LEF equal to release 1.1's"
 r10-release,2026-12-24,ec15916,signoff,26.1,0,3447.7,10.5,0,0,8780.4,"release run (--release) of sic_1200 on the r09 database with the corrected bench: SIGNOFF PASS, 31 passed, record 19 of 19, goals 4 of 4, faults 2 of 2, frozen 4 of 4, nothing open; release 1.2 is commit ec15916"
+r10-clone,2026-12-24,ec15916,signoff,26.1,0,3447.7,10.5,0,0,8780.4,"fresh clone of ec15916, no build, make signoff THREADS=8 in 6,080 s: SIGNOFF PASS sic 30 passed, SIGNOFF PASS sic_clip 30 passed, all three final DEFs equal to runs/released_defs.sha256 (the grade's to r09's), own checks passed, SIGNOFF PASS sic_1200 31 passed, record 19 of 19 each"
