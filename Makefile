@@ -148,3 +148,4 @@ unit-picture: $(PLACED).def scripts/unit_picture.py
 include tests/faults/faults.mk
 include flow/eco_clip.mk
 include flow/grade_1200.mk
+include flow/eco_spare.mk
