@@ -337,7 +337,28 @@ proc center_distance {a b} {
 # the flop before it, and placed within this distance of that flop (um)
 set lockup_reach 10.0
 
-set scan_flops [lmap inst [$block getInsts] { expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+# Spare flops stand off the chains while every input is on their own group's
+# tie net, the net of the group's tie cell (spare_cell_GROUP_tielo)
+set spare_prefix spare_cell_
+set tied_spares {}
+set untied_spares {}
+foreach inst [$block getInsts] {
+    if {![string match $spare_prefix* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set group [string range [$inst getName] 0 [string last _ [$inst getName]]]
+    set tied 1
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal]} continue
+        set driver [expr {[$term getNet] eq "NULL" ? "" : [driver_of [$term getNet]]}]
+        if {$driver eq "" || [[$driver getInst] getName] ne "${group}tielo"} { set tied 0 }
+    }
+    if {$tied} { dict set tied_spares $inst 1 } else { lappend untied_spares [$inst getName] }
+}
+result spare_flops [expr {![llength $untied_spares]}] \
+    "[dict size $tied_spares] spare flops with every input on their group's tie net, [llength $untied_spares] not [lrange $untied_spares 0 3]"
+
+set scan_flops [lmap inst [$block getInsts] {
+    expr {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $tied_spares $inst] ? $inst : [continue]}
+}]
 set seen {}
 set latch_count 0
 set chain_count [llength $scan_chain_clocks]

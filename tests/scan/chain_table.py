@@ -18,6 +18,10 @@ KINDS = [
     (re.compile(r"^SDFH"), "SI", "QN", 1, True),
     (re.compile(r"^DLL"), "D", "Q", 0, False),
 ]
+# Spare flops off the chains: their name and every input pin
+SPARE_PREFIX = "spare_cell_"
+SCAN_FLOP_INPUTS = {"D", "SI", "SE", "CLK"}
+
 # Cells that a scan path may pass between two chain cells
 PASSING = [(re.compile(r"^(BUF|HB)"), False), (re.compile(r"^INV"), True)]
 
@@ -150,6 +154,21 @@ def main():
         clocks.append(list(dict.fromkeys(clock for _, clock, _ in entries)))
         print(f"chain_table: chain {index} {'/'.join(clocks[-1])} {length} flops, {latch_count} latches, "
               f"{inverted} inversions")
+
+    # Every scan flop is on a chain, but spare flops whose every input is on
+    # their own group's tie net (the output of spare_cell_GROUP_tielo)
+    on_chains = {instance.replace("/", ".").replace("\\", "") for entries in chains.values() for _, _, instance in entries}
+    tied = 0
+    for name, cell in cells.items():
+        if not re.match(r"^SDF", cell) or name in on_chains:
+            continue
+        group = name[:name.rfind("_") + 1]
+        tie = netlist[1].get(group + "tielo", {}).get("L") if name.startswith(SPARE_PREFIX) else None
+        inputs = {pin: net for pin, net in netlist[1][name].items() if pin in SCAN_FLOP_INPUTS}
+        if tie is None or set(inputs) != SCAN_FLOP_INPUTS or set(inputs.values()) != {tie}:
+            sys.exit(f"chain_table: scan flop {name} is on no chain and is not a tied spare")
+        tied += 1
+    print(f"chain_table: {tied} tied spare flops off the chains")
 
     def listed(values):
         return ", ".join(str(value) for value in values)
