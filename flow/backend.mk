@@ -113,7 +113,8 @@ cell-mix: $(BUILD)/final.odb scripts/cell_mix.tcl
 
 # Everything from a clean checkout: the layout to GDS, the own checks and the
 # sign-off command, each run even when one before it fails; release 1.0, then
-# release 1.1, the released DEFs against r07's and r08's, and the 1.2 GHz grade
+# release 1.1, the 1.2 GHz grade and the spares, and every released DEF
+# against its recorded hash
 signoff: $(BUILD)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
@@ -122,8 +123,9 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	signoff run signoff/sic.toml -j $(THREADS) --out $(SIGNOFF)/sic || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory grade-release-hashes || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory spare-signoff || status=1; \
+	$(MAKE) --no-print-directory release-hashes || status=1; \
 	exit $$status
 
 # Timing and electrical checks alone, between layouts

@@ -5,7 +5,7 @@
 ifndef SPARE_NESTED
 .PHONY: spare-insert spare-final spare-gds spare-check-floorplan spare-clock-report spare-cell-mix spare-scan-sim \
         spare-reset-sim spare-report spare-checks spare-equiv spare-frozen spare-skew-schedule spare-handoff \
-        spare-picture spare-integration-tables spare-signoff spare-signoff-timing spare-release-hashes
+        spare-picture spare-integration-tables spare-signoff spare-signoff-timing release-hashes
 
 SPARE_BUILD   := build/spare
 SPARE_VIEWS   := build/views_spare
@@ -111,9 +111,12 @@ spare-integration-tables: $(SPARE_BUILD)/final.odb scripts/spare_table.py
 	python3 scripts/spare_table.py --def $(SPARE_BUILD)/final.def --groups $(SPARE_BUILD)/spare_groups.tsv \
 	  --settings flow/settings/eco_spare.tcl --run $(RUN) --output doc/integration_spares.rst
 
-# Every released final DEF against its hash, release 1.3's among them
-spare-release-hashes: $(BUILD)/final.odb $(ECO_BUILD)/final.odb grade-gds $(SPARE_BUILD)/final.gds
-	@sha256sum --strict -c $(GRADE_RELEASED_HASHES)
+# The released final DEFs against their hashes: releases 1.0 and 1.1 (runs
+# r07 and r08), release 1.2 (the grade's layout of run r09, signed off in
+# run r10) and release 1.3 (run r11). No later build may change one.
+RELEASED_HASHES := runs/released_defs.sha256
+release-hashes: $(BUILD)/final.odb $(ECO_BUILD)/final.odb grade-gds $(SPARE_BUILD)/final.gds
+	@sha256sum --strict -c $(RELEASED_HASHES)
 
 # Sign-off of release 1.3, in a folder of its own
 spare-signoff: $(SPARE_BUILD)/final.gds

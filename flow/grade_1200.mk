@@ -11,7 +11,7 @@ ifndef GRADE_NESTED
 .PHONY: grade-src grade-work grade-synth grade-place grade-path-classes grade-final grade-gds grade-timing grade-congestion \
         grade-check-floorplan grade-clock-report grade-cell-mix grade-scan-sim grade-reset-sim grade-checks \
         grade-equiv grade-early grade-integration-tables grade-skew-schedule grade-handoff grade-signoff grade-signoff-timing \
-        grade-release-hashes grade-picture
+        grade-picture
 
 GRADE_BUILD    := build/grade_1200
 GRADE_FILES    := flow/grade_1200
@@ -140,13 +140,6 @@ grade-integration-tables: grade-work
 	@$(GRADE_MAKE) $(GRADE_HELD) RUN=$(RUN) SIGNOFF_REPORT=$(GRADE_SIGNOFF)/report.json \
 	  INTEGRATION_FIGURES=doc/integration_figures_1200.rst INTEGRATION_TARGET=grade-integration-tables \
 	  port-timing integration-tables
-
-# The released final DEFs against their hashes: releases 1.0 and 1.1 (runs
-# r07 and r08), which the grade's build must leave as they were, and release
-# 1.2 (the grade's layout of run r09, signed off in run r10)
-GRADE_RELEASED_HASHES := runs/released_defs.sha256
-grade-release-hashes: $(BUILD)/final.odb $(ECO_BUILD)/final.odb grade-gds
-	@sha256sum --strict -c $(GRADE_RELEASED_HASHES)
 
 # Sign-off of the grade, in a folder of its own
 grade-signoff: grade-gds
