@@ -28,6 +28,7 @@ NEAREST_GROUPS = 3
 SHOWN = 5
 LONGEST_CLOCK_PATH = 200
 REGISTER_BUCKET = 10.0
+TIE_MARGIN = 8
 
 SKIPPED_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "HISTORY",
                       "DIEAREA", "ROW", "TRACKS", "GCELLGRID"}
@@ -725,6 +726,7 @@ def report_clock_leaves(report, design, settings, groups):
     if len(registers) < settings.unit_registers:
         raise ReportError(f"{len(registers)} registers, fewer than spare_unit_registers")
     register_grid = PointGrid([(register.x, register.y, register) for register in registers], REGISTER_BUCKET)
+    order = {name: index for index, name in enumerate(design.components)}
 
     # Leaves: the nets on register clock pins, each with its registers
     leaves = collections.defaultdict(list)
@@ -752,8 +754,10 @@ def report_clock_leaves(report, design, settings, groups):
     counted = 0
     for group in groups:
         # only registers within reach vote; a group with none has no unit
-        nearest = [pair for pair in register_grid.nearest(group.x, group.y, settings.unit_registers)
-                   if pair[0] <= settings.reach]
+        # equal distances in the DEF's order, as the insertion ranks them
+        found = register_grid.nearest(group.x, group.y, settings.unit_registers + TIE_MARGIN)
+        found.sort(key=lambda pair: (round(pair[0] * 1000), order[pair[1][2].name]))
+        nearest = [pair for pair in found[:settings.unit_registers] if pair[0] <= settings.reach]
         votes = collections.Counter(unit_of(point[2].name) for _, point in nearest)
         top = max(votes.values(), default=0)
         unit = next((unit_of(point[2].name) for _, point in nearest if votes[unit_of(point[2].name)] == top), "-")
