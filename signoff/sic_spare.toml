@@ -86,11 +86,11 @@ reason = "scan flops, chains, their lockup latches and the scan enable tree are 
 
 
 
-# The spares' own bounds (runs/r11_spares.rst): the 43 groups of 16 cells
+# The spares' own bounds (runs/r11_spares.rst): the 44 groups of 18 cells
 # that the insertion placed, no released cell removed, moved or resized
 [[goal]]
 figure = "cells_added"
-max = 688
+max = 792
 
 [[goal]]
 figure = "cells_removed"
@@ -104,11 +104,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The tie nets and the neighbours that the router lays again: twice the 43
+# The tie nets and the neighbours that the router lays again: twice the 44
 # tie nets
 [[goal]]
 figure = "nets_rerouted"
-max = 86
+max = 88
 
 # Own checks of the spares, each seen to fail on a planted fault. Commands
 # keep make off the layout databases (-o), so that no copy rebuilds a stage.

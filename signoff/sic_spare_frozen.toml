@@ -1,6 +1,6 @@
 # Written by scripts/spare_frozen.py (make spare-frozen) from the spares' build.
 # Do not edit; run the target again after a change of the spares.
-# 688 spare cells and 834 fillers are added, and 691 fillers of release 1.1 are taken out where spares stand;
+# 792 spare cells and 898 fillers are added, and 775 fillers of release 1.1 are taken out where spares stand;
 # the check counts no fill.
 
 [frozen]
@@ -8,7 +8,7 @@ start = "build/eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.3 adds spare cells by ECO on release 1.1's routed database: ports, pins, outline, the place of every released cell and the clock tree stay; the exceptions are the spare flops, cells with a clock pin that count as added sinks although that pin is tied low"
 except = [
-    # 86 spare flops, every input on their group's tie net
+    # 88 spare flops, every input on their group's tie net
     'spare_cell_g00_flop0',
     'spare_cell_g00_flop1',
     'spare_cell_g01_flop0',
@@ -95,4 +95,6 @@ except = [
     'spare_cell_g41_flop1',
     'spare_cell_g42_flop0',
     'spare_cell_g42_flop1',
+    'spare_cell_g43_flop0',
+    'spare_cell_g43_flop1',
 ]

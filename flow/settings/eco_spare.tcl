@@ -1,7 +1,9 @@
 # Release 1.3: spare cell groups on release 1.1's routed database
 
-# One group, by role and cell. The flops are the chains' scan flop, so that a
-# fix can stitch a used one into a chain in metal.
+# One group, by role and cell. AND-OR and OR-AND gates are a third of the
+# logic of the four units below (scripts/unit_cell_mix.py), so a group has
+# one of each besides the plain gates. The flops are the chains' scan flop,
+# so that a fix can stitch a used one into a chain in metal.
 set spare_group {
     tielo TIELOx1_ASAP7_75t_R
     inv1  INVx1_ASAP7_75t_R
@@ -17,6 +19,8 @@ set spare_group {
     and4  AND4x1_ASAP7_75t_R
     or4   OR4x1_ASAP7_75t_R
     xor2  XOR2xp5_ASAP7_75t_R
+    ao21  AO21x1_ASAP7_75t_R
+    oa21  OA21x2_ASAP7_75t_R
     flop0 SDFHx1_ASAP7_75t_R
     flop1 SDFHx1_ASAP7_75t_R
 }
