@@ -50,3 +50,20 @@ sic_clip,setup_slack_ns,0.019598
 sic_clip,synth_cells,50707
 sic_clip,timed_endpoints,43788
 sic_clip,wire_length_um,406901
+sic_spare,bench_latency_cycles,13516
+sic_spare,bench_power_from_ns,20701
+sic_spare,bench_power_to_ns,77315
+sic_spare,bench_symbol_cycles,7964
+sic_spare,cell_area_um2,8850.56
+sic_spare,core_area_um2,43309
+sic_spare,die_area_um2,44231.6
+sic_spare,excepted_endpoints,508
+sic_spare,exceptions,15
+sic_spare,hold_slack_ns,0.009937
+sic_spare,max_delays_ns,0.888889
+sic_spare,period_ns,0.888889
+sic_spare,power_mw,72.7635
+sic_spare,setup_slack_ns,0.018849
+sic_spare,synth_cells,57712
+sic_spare,timed_endpoints,43788
+sic_spare,wire_length_um,407424
