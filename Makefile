@@ -149,3 +149,4 @@ include tests/faults/faults.mk
 include flow/eco_clip.mk
 include flow/grade_1200.mk
 include flow/eco_spare.mk
+include flow/eco_metal.mk
