@@ -11,10 +11,13 @@ constraints, flow scripts, run records and bench notes added seven more
 gave five more (E1 to E5). Release 1.2, the 1.2 GHz speed grade, lays out
 release 1.1's RTL again for a faster clk_core, and a reading of its plan
 added five more (G1 to G5). Run r09, the grade's first layout, found one
-more that the reading had not (G5's follow-up). The table keeps each
-finding, what was done about it, and the test or run that covers it. Run
-r08 is the ECO's run, run r09 the grade's first layout, and run r10 the
-grade's sign-off with the corrected bench.
+more that the reading had not (G5's follow-up). Release 1.3, spare cells
+added by ECO on release 1.1's routed database for later metal-only fixes,
+changes the architecture again, and a reading of its plan by one reviewer
+gave five more (SC1 to SC5). The table keeps each finding, what was done
+about it, and the test or run that covers it. Run r08 is the ECO's run,
+run r09 the grade's first layout, run r10 the grade's sign-off with the
+corrected bench, and run r11 the spares' run.
 
 .. list-table::
    :header-rows: 1
@@ -426,3 +429,77 @@ grade's sign-off with the corrected bench.
        ``signoff/sic.toml`` and ``signoff/sic_1200.toml``, which holds
        such a symbol back by 200 cycles; and the grade's whole sign-off
        with coverage and mutants at 1.2 GHz (run r10)
+   * - SC1
+     - The spare flops are cells with a clock pin, so sign-off's
+       clock_tree item counts each as an added sink, and a [frozen] table
+       that keeps the clock tree with no exception fails on every one.
+     - high
+     - The [frozen] table lists the spare flops by name under its
+       exceptions, with the reason that their clock pins are tied; it is
+       generated from the insertion (``make spare-frozen``). Everything
+       else stays frozen.
+     - sign-off's frozen check on release 1.3's database (run r11: 88
+       exceptions, placement and clock tree otherwise kept)
+   * - SC2
+     - The floorplan check fails any flop off the chains that is not a
+       scan flop, lockup latch or reset synchronizer, so plain D spare
+       flops fail the project's own checks, and a fix that uses one leaves
+       a register that can never be scanned. The plan also assumed that
+       release 1.1's new registers were plain flops; they were scan flops
+       stitched into the chains.
+     - high
+     - The spare flops are the chains' scan flop with every input tied, so
+       a fix can stitch a used one into a chain in metal. The floorplan
+       check and the scan shift simulation's chain table exempt exactly the
+       ``spare_cell_`` flops whose every input is on their own group's tie
+       net, and still fail on any other flop off the chains.
+     - the floorplan check and scan shift simulation on release 1.3's
+       database (run r11: 88 spare flops exempted, 10,198 scan flops on
+       the chains), and the planted fault spare_flop_untied (SE on the
+       scan enable net), which the floorplan check fails
+   * - SC3
+     - Taking a dont_touch spare's input off its tie net stops the
+       database with a dont_touch error, and two inverters in series on a
+       net need two new nets, which neither edit kind of the plan (a pin to
+       an existing net, a released pin moved) can make, so no fix could
+       drive anything from a spare.
+     - high
+     - A third edit kind makes a new net driven by a spare's output pin.
+       The metal-only stage clears dont_touch on exactly the spares that
+       its list names, makes the edits, and sets it again. It refuses a
+       list that names a cell that is not a spare as a new driver.
+     - the metal-only stage's trial (two spare inverters in series on a
+       non-critical net) with sign-off's base-layer frozen check,
+       equivalence, routing and timing, and its refusal of a bad list
+       (run r11)
+   * - SC4
+     - Release 1.1 clocked each new register from an ungated leaf of its
+       own unit that reaches no macro, and moved registers beside that
+       leaf, since a counter 66 um away reached 71 ps of clock slew against
+       60 ps. A spare cannot move, and the nearest ungated leaf beside the
+       tap memory is its read-clock chain, scheduled 45 ps early at SS and
+       31 ps at FF, which would move the memory's offset off plan and cost
+       short paths from the new flop about 31 ps of hold at FF against
+       r08's +9.9 ps.
+     - high
+     - A used spare flop takes an ungated, unscheduled leaf of its own
+       unit and clock, never a macro's chain. Groups in the register file,
+       status handshake, sequencer and output stage are placed within
+       3.5 um of a sink of such a leaf, and the spare report gives each
+       one's distance.
+     - the spare report on release 1.3's database (run r11: 6 groups in
+       those units, 3.50 um at worst against 5 um)
+   * - SC5
+     - On a square grid of pitch p the worst Manhattan distance is p, and
+       with one inner group removed every point near it is still within p
+       of an axis neighbour, so the spare report passes a layout with a
+       group missing and a planted removal would not be caught.
+     - medium
+     - The groups lie on a diagonal lattice (rows 25 um apart, groups
+       50 um apart along a row, alternate rows shifted by 25 um), whose
+       25 um diamonds tile the area with every group needed. Groups are
+       added by query where macros, the FIFOs or the keep-out cut the
+       lattice.
+     - the spare report, and the planted fault spare_group_removed, which
+       removes the group whose loss uncovers most cells and fails the
+       report's reach item (run r11)

@@ -116,6 +116,47 @@ For test, the grade's chains are laid out again: eight chains of 1,274 to
 in the order of ``build/grade_1200/scan_chains.tsv``. The pattern set of
 release 1.1 does not apply.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1 with spare cells, for the 1.125 GHz part's
+production base: a later fix to the function can then be made in the
+metal layers alone. Its registers, ports and behaviour are release 1.1's,
+and INFO.REV reads 1, so software cannot tell it from release 1.1. The
+spares were added by ECO on release 1.1's routed database (run r11), so
+every released cell keeps its name, place, size and threshold voltage,
+and the scan chains and clock tree stay as they are. It drops into the
+SoC's layout in place of release 1.1: the outline, pins, pin order,
+keep-out, layers and supply straps are release 1.1's, and its LEF is
+release 1.1's byte for byte (``make spare-handoff`` writes its views into
+``build/views_spare`` and compares the LEF).
+
+Timing, power and test are release 1.1's within the noise of routing.
+Setup slack at SS is +18.8 ps against +19.6 ps (the router laid 73 nets
+again, the 44 tie nets and neighbours beside them), hold at FF is +9.9 ps
+as before, the clock arrivals and every scheduled offset are release
+1.1's to 0.1 ps, and the workload power (72.76 mW) and static drop (1.58%
+on VDD, 1.22% on VSS) are unchanged, since tied spares only leak. The
+skew schedule shipped with the views is regenerated from release 1.3's
+database (``signoff/skew_schedule_spare.csv``). Release 1.1's chains and
+pattern set apply unchanged: the spare flops are on no chain, and every
+input of theirs is tied low.
+
+The spares come in 44 groups of 18 cells, each with its own tie-low cell.
+Their place is chosen so that every logic cell of the block lies within
+25 um (Manhattan, cell centre to group centre) of a complete group, and
+the groups in the register file, status handshake, sequencer and output
+stage lie within 5 um of a sink of an ungated, unscheduled clock leaf of
+their unit, which a used spare flop is clocked from. :doc:`specification`
+(Release 1.3) gives the rules for using a spare. The project's metal-only
+ECO stage (``make metal-edit METAL_EDITS=<list>``) takes a list of edits
+onto release 1.3's routed database, changes no cell, and reroutes only the
+nets whose pins change; its sign-off keeps the base layers. A fix that
+changes the function also changes INFO.REV, in the register read logic,
+whose nearest groups are g24, g42 and g37.
+
+.. include:: integration_spares.rst
+
 Outline and layers
 ------------------
 

@@ -1273,3 +1273,293 @@ late for release 1.2, which sends the symbol unchanged and counts it in
 ERR_PARTNER. In the same way, transmit and observation data are dropped
 as stale after 16.72 us without a receive beat, and a receive outage of
 16.72 us makes the receive stream idle.
+
+Release 1.3: spare cells for metal-only changes
+-----------------------------------------------
+
+Releases 1.0 to 1.2 have no spare cells, so any later fix to their function
+changes the base layers and needs every mask again. Release 1.3 is release
+1.1's routed database with groups of spare cells added by ECO, so that the
+1.125 GHz part's production base can take a small fix in the metal layers
+alone. Every released cell keeps its name, cell, place and orientation, the
+scan chains and the clock tree stay as they are, and the function is
+release 1.1's. Releases 1.0 to 1.2 are unchanged, and make still rebuilds
+their final DEFs byte for byte.
+
+Spare groups
+~~~~~~~~~~~~
+
+A fix that software can see touches the register file (``u_regs``), the
+status handshake (``u_status_hs``), the sequencer (``u_seq``) or the output
+stage (``u_out``), so the group is chosen from their logic. In release
+1.1's netlist (run r08), counted by ``scripts/unit_cell_mix.py``, about a
+third of those units' cells are AND-OR and OR-AND gates (33 to 38%), a
+quarter to a third are flip-flops (23 to 31%), 14 to 29% are inverters,
+and plain two- and multi-input gates make up most of the rest, with a few
+XOR gates in the output stage. Every group therefore holds the same 18
+cells:
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Serves as
+   * - ``tielo``
+     - TIELOx1_ASAP7_75t_R
+     - the group's tie-low cell, which drives every input of the group
+   * - ``inv1``, ``inv3``
+     - INVx1_ASAP7_75t_R, INVx3_ASAP7_75t_R
+     - inverters of two strengths
+   * - ``buf2``, ``buf4``
+     - BUFx2_ASAP7_75t_R, BUFx4_ASAP7_75t_R
+     - buffers of two strengths
+   * - ``nand2``, ``nor2``
+     - NAND2xp5_ASAP7_75t_R, NOR2xp33_ASAP7_75t_R
+     - inverting gates of two inputs
+   * - ``and2``, ``or2``
+     - AND2x2_ASAP7_75t_R, OR2x2_ASAP7_75t_R
+     - non-inverting gates of two inputs
+   * - ``nand4``, ``nor4``
+     - NAND4xp25_ASAP7_75t_R, NOR4xp25_ASAP7_75t_R
+     - inverting gates of four inputs
+   * - ``and4``, ``or4``
+     - AND4x1_ASAP7_75t_R, OR4x1_ASAP7_75t_R
+     - non-inverting gates of four inputs
+   * - ``xor2``
+     - XOR2xp5_ASAP7_75t_R
+     - a compare or a parity term
+   * - ``ao21``, ``oa21``
+     - AO21x1_ASAP7_75t_R, OA21x2_ASAP7_75t_R
+     - an enable or select term, the most common shape in the four units
+   * - ``flop0``, ``flop1``
+     - SDFHx1_ASAP7_75t_R
+     - registers; the scan flop of the released chains, so that a used one
+       can be stitched into a chain in metal
+
+A group's cells are named ``spare_cell_<group>_<role>`` (``spare_cell_g24_nand2``),
+a prefix that no released name uses. The output stage's spare entry is an
+RTL skid register, not a spare cell. Every input of every cell of a group,
+the flops' D, SI, SE and CLK included, is on the group's tie net
+``spare_cell_<group>_tie``, and every output is open. Each tie cell drives
+only its own group, 44 inputs. Spares and tie cells are marked dont_touch,
+so that no later repair sizes, moves or removes them. Tied spares do not
+switch, so they add only leakage.
+
+A group's centre is the mean of its cells' centres. Its unit is the unit
+that holds most of the 20 registers nearest to its centre, counting only
+registers within 25 um; a group with no register that near belongs to no
+unit.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups lie on a diagonal lattice over the standard-cell area: rows of
+groups 25 um apart, groups 50 um apart along a row, and every other row
+shifted by half that. Each group then reaches a diamond of 25 um
+(Manhattan distance, cell centre to group centre), and the diamonds tile
+the area, so every group is needed. On a square grid no inner group would
+be needed, since every point near a missing group would still be within
+the pitch of a neighbour. The pitches are rounded down to the site grid,
+to 92 rows (24.84 um) and 924 sites (49.896 um), so that the diamonds
+overlap by about 0.1 um and a group's centre may stand that far from its
+point. Of ten phases of the lattice in each direction, the insertion takes
+the one that puts most points on free core area. Points inside a macro
+with its 2.16 um halo or in the keep-out are dropped.
+
+Groups are then added by query wherever a placed logic cell lies more than
+25 um from every group, mostly in the strips that the macros, the FIFOs
+and the keep-out leave. Each added group goes to the mean of the uncovered
+cells within reach of the densest 5 um bin of them, and the query repeats
+until every cell is covered.
+
+A group whose unit is one of the four above must sit within 5 um of a sink
+of an ungated, unscheduled clock leaf of that unit (clk_core for the
+sequencer and the output stage, clk_apb for the register file, either for
+the status handshake), so that a used spare flop can take a short branch
+of a leaf that the clock report already judges. A leaf is the net on a
+register's clock pin. It is ungated when no clock gate lies between it and
+the clock multiplexer, and unscheduled when no net on its path from the
+multiplexer reaches a macro clock pin. Such a group is moved on the
+straight line towards its nearest sink until it is within 3.5 um of it,
+which leaves 1.5 um for the spread of its cells. An added group that must
+cover given cells goes onto the sink that covers most of them, or, where
+no sink of the unit is within reach of them, to the nearest point on a
+2 um grid that covers them and keeps the rule.
+
+The cells of a group go onto sites that fill held, widest first. Each cell
+is aimed at the point that keeps the mean of the cells placed so far on
+the group's point, and takes the free run of sites nearest to that aim in
+the rows within 10.8 um. No site in the keep-out or in a macro halo is
+used. The fillers under a spare are removed, and their other sites are
+filled again at the end.
+
+.. list-table:: Spare targets in run r11
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Run r11
+   * - Reach of a complete group from every placed logic cell
+     - 25 um
+     - 24.92 um at worst, 0 of 57,712 cells beyond
+   * - Spare cells, share of the block's standard cells
+     - about 1% (0.75 to 1.5%)
+     - 792 of 63,566, 1.25%
+   * - Spare area, share of the standard-cell area
+     - under 2%
+     - 90.45 of 8,998 um2, 1.01%
+   * - Groups of the four units, reach of an ungated, unscheduled sink
+     - 5 um
+     - 3.50 um at worst, over 6 groups
+   * - Released cells moved, removed or resized
+     - none
+     - none
+   * - Scan chains
+     - unchanged
+     - release 1.1's eight chains of 1,274 or 1,275 flops
+
+Run r11 placed 44 groups: 26 on the lattice and 18 by query. The groups
+and their places are listed in :doc:`integration` (Release 1.3).
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix is made in the metal layers by the metal-only ECO stage (below). A
+gate is used by taking its inputs off the tie net and joining them to the
+nets that the fix needs, and by driving a new net from its output. Any
+input of a used gate that the fix does not need stays on the tie net.
+
+A used spare flop is clocked from an ungated, unscheduled leaf of its own
+unit and clock, the leaf with the sink nearest to the group, and never
+from a chain that reaches a macro. Those chains carry the scheduled
+offsets of the skew schedule, and one beside the tap memory is clocked
+45 ps early at SS and 31 ps early at FF, so short paths from a flop on it
+would lose about 31 ps of hold at FF. The groups of the four units sit
+within 3.5 um of such a sink, so the new branch is short and adds no
+measurable skew. The flop is stitched into the nearest chain of its clock
+between two adjacent flops, its SE joins the nearest scan enable net, and
+its QN drives the next SI. The stitched chains then differ by two flops at
+most, within the balance target of four. The fix then reruns the floorplan
+check, the scan shift simulation with the new chain table, the clock
+report (skew and hold at FF), and the whole sign-off with its own [frozen]
+table (base layers kept).
+
+A fix that changes the function also changes INFO.REV, which synthesis
+folded into the register read logic as constants. The 143 cells within
+three levels of the APB read data registers (``u_regs.prdata_q*``) centre
+on (179.64, 163.69) um, and the nearest groups are g24 (1.93 um), g42
+(16.47 um) and g37 (28.60 um).
+
+Insertion
+~~~~~~~~~
+
+Two layout stages work on release 1.1's final database, with settings of
+their own (``flow/settings/eco_spare.tcl``) and a build folder of their
+own, so no file that a released stage reads changes. The first places the
+groups as above, connects the tie nets and the supplies, locks every cell,
+spares and fill included, and routes the tie nets incrementally on M2 to
+M7, as release 1.1's ECO routed its nets. It then marks the spares
+dont_touch and stops unless every released cell, fill included, has the
+name, cell, place and orientation that it had, apart from the fillers that
+the spares took out. The second stage checks antennas, fills the sites
+that removed fillers left beside a spare, connects the supplies, checks
+placement, supplies and the router's DRC, writes the final database and
+netlists, and lists the output stage's near-critical cells (every cell on
+a clk_core setup path into ``u_out`` with under 60 ps at func_slow) for
+the spare report.
+
+In run r11 the first stage took out 775 fillers of release 1.1 and the
+second added 898 fill cells in the gaps. The tie nets routed with no
+violation. Sign-off's frozen check counts 73 nets rerouted: the 44 tie
+nets and 29 neighbours that the router laid again beside them.
+
+Metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+A later fix is taken onto release 1.3's routed database by one scripted
+stage (``flow/eco_metal/edit.tcl``, ``make metal-edit``), with its own
+build folder and a list of edits, one a line, tab-separated:
+
+.. list-table:: Edits of the metal-only stage
+   :header-rows: 1
+
+   * - Edit
+     - Fields
+     - Does
+   * - ``new_net``
+     - net, spare, output pin
+     - makes a new net driven by a spare's open output
+   * - ``join``
+     - spare, input pin, net
+     - takes a spare's input off its own tie net and joins it to a net,
+       old or new
+   * - ``move``
+     - cell, input pin, net
+     - moves a released cell's input from its net to another
+
+Every edit is checked before the first change. The stage refuses the list
+(an error, and nothing written) if a cell that is not a spare, or a tie
+cell, would drive a new net, if an output pin would be moved, if a joined
+pin is not on its own tie net, if a name is unknown, a net is a supply or
+dont_touch net, a new net has no load, or a pin is edited twice. It then
+clears dont_touch on exactly the spares that the list names, makes the
+edits and sets it again, destroys the wires of the nets whose pins
+changed, locks every cell and routes those nets incrementally on M2 to M7.
+It creates, moves, sizes and removes no cell, fill included: it compares
+every cell's name, cell, place, orientation and status before and after,
+and stops on any difference, as it does on a wiring fault or a routing
+violation. It reports the nets rerouted, the slack through each moved pin
+before and after, and the stage's timing, and writes the database, DEF,
+netlists and GDS.
+
+A used spare flop needs more than the stage checks: its clock pin goes on
+an ungated, unscheduled leaf of its own unit (Using a spare), and its
+stitching into a chain is a list of moves of released SI pins that the
+fix itself must give. The stage does not judge either, so the fix's own
+checks and sign-off must.
+
+The stage was tried in run r11 on a change that keeps the function: the
+two inverters of group g24 put in series on net ``_017666_``, a net of
+one load within 5 um of the group with the largest hold slack among such
+nets (138.5 ps at FF, 9.1 ns of setup). The list is ``eco/metal_trial.tsv``
+and the scratch configuration ``signoff/sic_spare_trial.toml``, whose
+[frozen] table keeps the base layers of release 1.3; it is not released.
+
+Checks and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan check and the scan shift simulation's chain table exempt
+exactly the ``spare_cell_`` flops whose every input is on their own group's
+tie net, and fail on any other flop that is on no chain. The floorplan
+check reports the exempted flops as the item spare_flops. A spare flop
+with its SE moved onto the scan enable net fails it (the planted fault
+spare_flop_untied).
+
+The spare report (``make spare-report``) gives the count of spares by cell,
+their area and shares, the tie connections, the worst distance from a
+placed logic cell to a complete group and where it lies, each group's unit
+and the distance from the groups of the four units to the nearest sink of
+an ungated, unscheduled leaf, the distance from each near-critical cell of
+the output stage to its nearest group, and the groups nearest the register
+read logic. It exits non-zero when a target is missed. On a copy with one
+inner group removed (the planted fault spare_group_removed, which removes
+the group whose loss uncovers most cells) it fails on reach.
+
+``make spare-checks`` runs the floorplan check, the clock report (with
+release 1.0's placed database for the schedule's placed paths, since both
+ECOs keep that placement), the cell mix, the scan shift simulation with
+release 1.1's chain table, the four-state reset simulation and the spare
+report on release 1.3's database.
+
+Release 1.3 has its own sign-off configuration. It includes the locked
+limits and keeps release 1.1's modes, macros and crossings, and its design
+is release 1.1's patched copy. Its synthesized netlist is release 1.1's
+final netlist, so equivalence compares release 1.3 with release 1.1, scan
+chains included. Its [frozen] table starts from release 1.1's final DEF and
+keeps the ports, pins, pin order, outline, the placement of every start
+cell and the clock tree. Its only exceptions are the 88 spare flops, which
+count as added clock sinks although their clock pins are tied low; the
+table is generated with the insertion. The goals bound the cells added at
+792 (44 groups of 18), the cells removed, moved and resized at 0, and the
+nets rerouted at 88 (twice the 44 tie nets).
