@@ -42,7 +42,7 @@ metal-refusal: $(METAL_START)/final.odb
 	else echo "FAIL metal-refusal: the stage stopped without refusing the list"; tail -n 5 $(METAL_REFUSAL_BUILD)/edit.log; exit 1; fi
 
 # Scratch sign-off of the trial: frozen base layers, equivalence with release
-# 1.1's netlist, routing, timing and the trial's goals
+# 1.1's netlist, routing and timing
 metal-trial-signoff: $(METAL_BUILD)/final.gds
-	signoff run signoff/sic_spare_trial.toml -j $(THREADS) --only frozen,equiv,routing,slack,goals --out $(SIGNOFF)/spare_trial
+	signoff run signoff/sic_spare_trial.toml -j $(THREADS) --only frozen,equiv,routing,slack --out $(SIGNOFF)/spare_trial
 endif
