@@ -26,3 +26,7 @@ r10-releases,2026-12-24,4473a5b,signoff,26.1,0,4402.7,9.9,1,0,8711.0,"releases 1
 r10,2026-12-24,ec15916,signoff,26.1,0,3447.7,10.5,0,0,8780.4,"release 1.2 signed off from r09's layout (final DEF aed3a2f8...): bench at 0.833333 ns 12 of 12 runs (deadline 2,458, worst margin 110 cycles, -11 before), gatesim 24 of 24, coverage 99.697% lines and 99.342% branches, mutants 30 of 30 and 20 of 20, equivalence checker EQUIVALENT on the placed netlist, own checks passed, faults 2 of 2 (late pass-through, inverted scan enable); --record SIGNOFF PASS sic_1200 30 passed, runs/signoff.csv unchanged; abstract 72 within 0.64 ps, LEF equal to release 1.1's"
 r10-release,2026-12-24,ec15916,signoff,26.1,0,3447.7,10.5,0,0,8780.4,"release run (--release) of sic_1200 on the r09 database with the corrected bench: SIGNOFF PASS, 31 passed, record 19 of 19, goals 4 of 4, faults 2 of 2, frozen 4 of 4, nothing open; release 1.2 is commit ec15916"
 r10-clone,2026-12-24,ec15916,signoff,26.1,0,3447.7,10.5,0,0,8780.4,"fresh clone of ec15916, no build, make signoff THREADS=8 in 6,080 s: SIGNOFF PASS sic 30 passed, SIGNOFF PASS sic_clip 30 passed, all three final DEFs equal to runs/released_defs.sha256 (the grade's to r09's), own checks passed, SIGNOFF PASS sic_1200 31 passed, record 19 of 19 each"
+r11,2026-12-24,c3e4768,signoff,18.8,0,3546.4,9.9,0,0,8850.6,"release 1.3: 44 spare groups of 18 cells (26 on the lattice, 18 by query; 792 cells, 1.25% of cells, 1.01% of cell area) by ECO on release 1.1's routed database, no released cell moved, 73 nets rerouted; spare report passed (reach 24.92 um, clock reach 3.50 um); own checks passed, equivalence checker EQUIVALENT; --record SIGNOFF PASS sic_spare 30 passed; a first build with 16-cell groups (no AND-OR gate) was rebuilt before its sign-off"
+r11-release,2026-12-24,e388e83,signoff,18.8,0,3546.4,9.9,0,0,8850.6,"release run (--release) of sic_spare on the r11 database: SIGNOFF PASS, 31 passed, record 19 of 19, goals 9 of 9, faults 2 of 2 (untied spare flop, inner group removed), nothing open; views in build/views_spare, 72 abstract comparisons within 0.69 ps, LEF equal to release 1.1's"
+r11-trial,2026-12-24,2e95f8f,metal_eco,18.8,0,3546.4,9.9,0,0,8850.6,"metal-only ECO trial on release 1.3, not released: two spare inverters of g24 in series on _017666_, no cell changed, 4 nets rerouted; scratch sign-off equiv, frozen (base layers), slack and routing passed; a list with a released cell as new driver refused"
+r11-clone,2026-12-24,e388e83,signoff,18.8,0,3546.4,9.9,0,0,8850.6,"fresh clone of e388e83, no build, make signoff THREADS=8 in 6,919 s: SIGNOFF PASS sic 30, sic_clip 30, sic_1200 31, sic_spare 31 passed, own checks passed, all four final DEFs equal to runs/released_defs.sha256; the figures here are release 1.3's"
