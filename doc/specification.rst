@@ -1342,7 +1342,8 @@ a prefix that no released name uses. The output stage's spare entry is an
 RTL skid register, not a spare cell. Every input of every cell of a group,
 the flops' D, SI, SE and CLK included, is on the group's tie net
 ``spare_cell_<group>_tie``, and every output is open. Each tie cell drives
-only its own group, 44 inputs. Spares and tie cells are marked dont_touch,
+only its own group, 44 inputs, within the slew, capacitance and fanout
+limits that sign-off's electrical check holds. Spares and tie cells are marked dont_touch,
 so that no later repair sizes, moves or removes them. Tied spares do not
 switch, so they add only leakage.
 
