@@ -26,3 +26,5 @@ LAYOUT         ?= laypnr -exit -no_splash
 EQUIV          ?= sh tools/equiv.sh
 # the router's incremental session and routed repair, for the ECO stages
 export LAYOUT_ECO_HOOKS ?= tools/layout_eco.tcl
+# the router's checks, trials, finishing and routed repair, for every layout stage
+export LAYOUT_ROUTE_HOOKS ?= tools/layout_route.tcl
