@@ -3,7 +3,7 @@
 .PHONY: cts cts_repair global_route detail_route eco final gds handoff-views views check-abstract power-sources doc-picture \
         clock-report cell-mix skew-schedule signoff signoff-timing
 
-BACKEND_COMMON := flow/corners.tcl flow/settings/cts.tcl flow/settings/route.tcl $(SDC_FILES)
+BACKEND_COMMON := flow/corners.tcl $(LAYOUT_ROUTE_HOOKS) flow/settings/cts.tcl flow/settings/route.tcl $(SDC_FILES)
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 VIEWS          ?= build/views
 REPORTS        := $(BUILD)/reports

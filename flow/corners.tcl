@@ -1,6 +1,7 @@
 # Loading a stage in every mode at the slow and the fast corner
 
 source flow/stage.tcl
+source $::env(LAYOUT_ROUTE_HOOKS)
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 file mkdir $build_dir/reports

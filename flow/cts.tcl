@@ -97,11 +97,11 @@ proc trunk_table {} {
 set trunks [trunk_table]
 
 proc try_tap {term net master name macro_pin clock} {
-    begin_trial
+    trial_open
     hang $term $net $master $name
     estimate_parasitics -placement
     set arrival [clock_arrival $macro_pin $clock func_slow]
-    end_trial -undo
+    trial_take_back
     return $arrival
 }
 

@@ -12,13 +12,13 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 extract_parasitics -for_timing
 report_stage_timing detail_route_first
 
-repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
-    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+routed_timing_repair $route_setup_margin $route_hold_margin \
+    [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 
 extract_parasitics -for_timing
 report_design_area
 report_stage_timing detail_route
-puts "detail_route: [check_wiring] wiring faults"
+puts "detail_route: [wiring_faults] wiring faults"
 detailed_route -check_only -output_drc $build_dir/reports/detail_route_check.rpt
 
 save_stage detail_route

@@ -198,10 +198,10 @@ for {set round 0} {$round < $eco_offset_rounds} {incr round} {
             foreach master [lrange $eco_trim_buffers [expr {$at < 0 ? 0 : $at + 1}] end] { lappend tries resize $master }
         }
         foreach {kind value} $tries {
-            begin_trial
+            trial_open
             trim $path $kind $value
             set new [estimated $pin $clock]
-            end_trial -undo
+            trial_take_back
             if {$new eq ""} continue
             set predicted [expr {$arrival + $new - $base}]
             if {abs($predicted - $target) < [lindex $best 0]} { set best [list [expr {abs($predicted - $target)}] $kind $value] }
@@ -225,11 +225,11 @@ for {set round 0} {$round < $eco_offset_rounds} {incr round} {
                 }
                 foreach extra $extras {
                     set value [list $net $stages {*}$extra]
-                    begin_trial
+                    trial_open
                     trim $path retap $value
                     set new [estimated $pin $clock]
                     set tap_estimate [clock_arrival $driver_pin $clock func_slow]
-                    end_trial -undo
+                    trial_take_back
                     if {$new eq "" || $tap_estimate eq ""} continue
                     set predicted [expr {$tap_arrival + $chain_scale * ($new - $tap_estimate)}]
                     puts [format "eco: %s from %s in %d %s, %.1f ps foreseen against %.1f" $path [$net getName] $stages $extra $predicted $target]
@@ -248,7 +248,7 @@ for {set round 0} {$round < $eco_offset_rounds} {incr round} {
     if {![llength $edits]} break
 
     # A round that leaves the wiring open or a rule broken is taken back
-    begin_trial
+    trial_open
     global_route -start_incremental
     foreach {path kind value} $edits {
         trim $path $kind $value
@@ -258,25 +258,25 @@ for {set round 0} {$round < $eco_offset_rounds} {incr round} {
     global_connect
     global_route -end_incremental
     detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
-    set markers [finish_route]
-    set faults [check_wiring]
+    set markers [route_finish]
+    set faults [wiring_faults]
     if {$markers || $faults} {
-        end_trial -undo
+        trial_take_back
         puts "eco: round $round left $markers markers and $faults wiring faults, taken back"
         break
     }
-    end_trial -keep
+    trial_keep
 }
 extract_parasitics -for_timing
 
 # Each round repairs setup and hold at every scene, routes the touched nets
 # again and extracts them, and is taken back if it loses
-repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+routed_timing_repair $eco_setup_margin $eco_hold_margin \
+    [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] $eco_rounds
 
 extract_parasitics -for_timing
 report_design_area
 report_stage_timing eco
-puts "eco: [check_wiring] wiring faults"
+puts "eco: [wiring_faults] wiring faults"
 
 save_stage eco

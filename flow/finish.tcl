@@ -22,7 +22,7 @@ global_connect
 check_placement
 check_supplies
 
-puts "finish: [check_wiring] wiring faults"
+puts "finish: [wiring_faults] wiring faults"
 detailed_route -check_only -output_drc $build_dir/reports/final_drc.rpt
 
 save_stage final

@@ -542,7 +542,7 @@ foreach inst [$block getInsts] {
 set result [eco_session_place_and_route [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]]
 puts "eco_apply: placed and routed: $result"
 foreach inst $locked { $inst setPlacementStatus PLACED }
-puts "eco_apply: [check_wiring] wiring faults"
+puts "eco_apply: [wiring_faults] wiring faults"
 
 # What moved
 set file [open $eco_dir/new_cells.txt w]

@@ -41,6 +41,6 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 extract_parasitics -for_timing
 report_design_area
 report_stage_timing eco_repair
-puts "eco_repair: [check_wiring] wiring faults"
+puts "eco_repair: [wiring_faults] wiring faults"
 
 save_stage eco_repair

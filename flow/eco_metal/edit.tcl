@@ -278,7 +278,7 @@ foreach name [dict keys $touched] {
 }
 puts "eco_metal: [llength $rerouted] of [dict size $touched] nets of the edits rerouted ([join [lsort $rerouted] {, }])"
 puts "eco_metal: [llength $others] other nets rerouted[expr {[llength $others] ? " ([join [lsort $others] {, }])" : ""}]"
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "eco_metal: $faults wiring faults, [dict get $result violations] routing violations"
 if {[llength $unrouted] || $faults || [dict get $result violations]} {
     error "eco_metal: the edits did not route clean (unrouted: [join $unrouted {, }])"

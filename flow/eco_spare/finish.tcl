@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 }
 puts "spare_finish: $spares spare cells, each dont_touch"
 
-puts "spare_finish: [check_wiring] wiring faults"
+puts "spare_finish: [wiring_faults] wiring faults"
 detailed_route -check_only -output_drc $build_dir/reports/final_drc.rpt
 
 save_stage final

@@ -474,7 +474,7 @@ foreach inst [$block getInsts] {
 set result [eco_session_place_and_route [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]]
 puts "spare_insert: placed and routed: $result"
 foreach inst $locked { $inst setPlacementStatus PLACED }
-puts "spare_insert: [check_wiring] wiring faults"
+puts "spare_insert: [wiring_faults] wiring faults"
 
 # No repair may size, move or remove a spare
 foreach inst [$block getInsts] {
