@@ -8,7 +8,6 @@ ifndef ECO_NESTED
 METAL_BUILD   ?= build/metal_trial
 METAL_EDITS   ?= eco/metal_trial.tsv
 METAL_START   ?= build/spare
-METAL_REFUSED ?= tests/cases/metal_eco/not_spare_driver.tsv
 METAL_ENV      = METAL_BUILD=$(METAL_BUILD) METAL_START_DIR=$(METAL_START) METAL_EDITS=$(METAL_EDITS) \
                  FLOW_BUILD=$(METAL_BUILD) THREADS=$(THREADS)
 METAL_COMMON  := flow/settings/eco_spare.tcl $(LAYOUT_ECO_HOOKS) $(STAGE_COMMON) $(BACKEND_COMMON)
@@ -27,19 +26,22 @@ $(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb flow/gds.py
 	@grep -h "^gds:" $(METAL_BUILD)/gds.log
 metal-gds: $(METAL_BUILD)/final.gds
 
-# A list that makes a released cell drive a new net must be refused, with
-# nothing written
+# Lists that the stage must refuse, each with nothing written: a released
+# cell as the driver of a new net, and an edit of a spare flop's pin
 METAL_REFUSAL_BUILD := $(METAL_BUILD)/refusal
+METAL_REFUSALS      := not_spare_driver:is\ not\ a\ spare spare_flop_pin:is\ a\ spare\ flop
 metal-refusal: $(METAL_START)/final.odb
-	@rm -rf $(METAL_REFUSAL_BUILD) && mkdir -p $(METAL_REFUSAL_BUILD)
-	@if $(MAKE) --no-print-directory METAL_BUILD=$(METAL_REFUSAL_BUILD) METAL_EDITS=$(METAL_REFUSED) metal-edit \
-	    > $(METAL_REFUSAL_BUILD)/make.log 2>&1; then \
-	  echo "FAIL metal-refusal: $(METAL_REFUSED) was accepted"; exit 1; fi
-	@if ls $(METAL_REFUSAL_BUILD)/final.* > /dev/null 2>&1; then \
-	  echo "FAIL metal-refusal: the refused list left $$(ls $(METAL_REFUSAL_BUILD)/final.*)"; exit 1; fi
-	@if grep -h "eco_metal: refused, .*is not a spare" $(METAL_REFUSAL_BUILD)/edit.log; then \
-	  echo "PASS metal-refusal: $(METAL_REFUSED) refused, nothing written"; \
-	else echo "FAIL metal-refusal: the stage stopped without refusing the list"; tail -n 5 $(METAL_REFUSAL_BUILD)/edit.log; exit 1; fi
+	@status=0; for entry in $(METAL_REFUSALS); do \
+	  case=$${entry%%:*}; expected="$${entry#*:}"; list=tests/cases/metal_eco/$$case.tsv; folder=$(METAL_REFUSAL_BUILD)/$$case; \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  if $(MAKE) --no-print-directory METAL_BUILD=$$folder METAL_EDITS=$$list metal-edit > $$folder/make.log 2>&1; then \
+	    echo "FAIL metal-refusal: $$list was accepted"; status=1; continue; fi; \
+	  if ls $$folder/final.* > /dev/null 2>&1; then \
+	    echo "FAIL metal-refusal: $$list left $$(ls $$folder/final.*)"; status=1; continue; fi; \
+	  if grep -h "eco_metal: refused, .*$$expected" $$folder/edit.log; then \
+	    echo "PASS metal-refusal: $$list refused, nothing written"; \
+	  else echo "FAIL metal-refusal: $$list stopped without the expected refusal"; tail -n 5 $$folder/edit.log; status=1; fi; \
+	done; exit $$status
 
 # Scratch sign-off of the trial: frozen base layers, equivalence with release
 # 1.1's netlist, routing and timing

@@ -99,6 +99,12 @@ foreach edit $edits {
     set spare [spare_of $inst]
     set current [$term getNet]
 
+    # A used flop would need its clock leaf and scan stitching checked, which
+    # this stage does not do yet
+    if {[string match flop* [lindex $spare 1]]} {
+        refuse "$where: [$inst getName] is a spare flop, and no flop pin may be edited"
+    }
+
     if {$kind eq "new_net"} {
         if {$spare eq ""} { refuse "$where: [$inst getName] is not a spare, so it may not drive the new net $net_name" }
         if {[lindex $spare 1] eq "tielo"} { refuse "$where: [$inst getName] is a tie cell, not a spare, so it may not drive the new net $net_name" }
