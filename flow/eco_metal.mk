@@ -8,17 +8,20 @@ ifndef ECO_NESTED
 METAL_BUILD   ?= build/metal_trial
 METAL_EDITS   ?= eco/metal_trial.tsv
 METAL_START   ?= build/spare
-METAL_ENV      = METAL_BUILD=$(METAL_BUILD) METAL_START_DIR=$(METAL_START) METAL_EDITS=$(METAL_EDITS) \
-                 FLOW_BUILD=$(METAL_BUILD) THREADS=$(THREADS)
 METAL_COMMON  := flow/settings/eco_spare.tcl $(LAYOUT_ECO_HOOKS) $(STAGE_COMMON) $(BACKEND_COMMON)
 
-$(METAL_BUILD)/edit.sig: FORCE
-	$(call signature,flow/eco_metal/edit.tcl $(METAL_EDITS) $(METAL_COMMON),metal_edit $(METAL_START))
-$(METAL_BUILD)/final.odb: $(METAL_BUILD)/edit.sig $(METAL_START)/final.odb
-	@echo "metal-only ECO: $(METAL_EDITS) on $(METAL_START)/final.odb"
-	@$(METAL_ENV) $(LAYOUT) flow/eco_metal/edit.tcl > $(METAL_BUILD)/edit.log 2>&1 \
-	  || { grep -h "^eco_metal:" $(METAL_BUILD)/edit.log; tail -n 5 $(METAL_BUILD)/edit.log; rm -f $@; exit 1; }
-	@grep -h "^eco_metal:\|^final:" $(METAL_BUILD)/edit.log || true
+# One metal-only stage: build folder, edit list, start folder
+define metal_stage
+$(1)/edit.sig: FORCE
+	$$(call signature,flow/eco_metal/edit.tcl $(2) $(METAL_COMMON),metal_edit $(3))
+$(1)/final.odb: $(1)/edit.sig $(3)/final.odb
+	@echo "metal-only ECO: $(2) on $(3)/final.odb"
+	@METAL_BUILD=$(1) METAL_START_DIR=$(3) METAL_EDITS=$(2) FLOW_BUILD=$(1) THREADS=$(THREADS) \
+	  $(LAYOUT) flow/eco_metal/edit.tcl > $(1)/edit.log 2>&1 \
+	  || { grep -h "^eco_metal:" $(1)/edit.log; tail -n 5 $(1)/edit.log; rm -f $$@; exit 1; }
+	@grep -h "^eco_metal:\|^final:" $(1)/edit.log || true
+endef
+$(eval $(call metal_stage,$(METAL_BUILD),$(METAL_EDITS),$(METAL_START)))
 metal-edit: $(METAL_BUILD)/final.odb
 
 $(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.odb flow/gds.py

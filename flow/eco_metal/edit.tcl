@@ -160,18 +160,103 @@ puts "eco_metal: list accepted, [dict size $new_nets] new nets, [dict size $spar
 
 # Worst slack through a pin in every scene
 set scenes [lmap scene [sta::scenes] { $scene name }]
+proc sta_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+    if {![llength $pin]} { error "eco_metal: the timer has no pin $name" }
+    return $pin
+}
 proc pin_slack {pin} {
     set lines {}
     foreach side {max min} {
         set figures {}
         foreach scene $::scenes {
-            set paths [find_timing_paths -through [get_pins $pin] -scenes $scene -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            set paths [find_timing_paths -through [sta_pin $pin] -scenes $scene -path_delay $side -group_path_count 1 -endpoint_path_count 1]
             lappend figures [expr {[llength $paths] ? [format %.1f [expr {1e12 * [[lindex $paths 0] slack]}]] : "untimed"}]
         }
         lappend lines "[dict get {max setup min hold} $side] through $pin ([join $::scenes {, }]): [join $figures {, }] ps"
     }
     return $lines
 }
+# Dry run (METAL_DRY=1): every edit made without routing, each tapped net's
+# driver priced on placement estimates before and after, and the edited
+# netlist written for equivalence; nothing is saved
+if {[info exists ::env(METAL_DRY)] && $::env(METAL_DRY)} {
+    proc term_name {term} { return [[$term getInst] getName]/[[$term getMTerm] getName] }
+    proc driver_of {net} {
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { return $term }
+        }
+        return ""
+    }
+    proc setup_slacks {pin} {
+        lmap scene $::scenes {
+            set paths [find_timing_paths -through [sta_pin $pin] -scenes $scene -path_delay max -group_path_count 1 -endpoint_path_count 1]
+            expr {[llength $paths] ? 1e12 * [[lindex $paths 0] slack] : "untimed"}
+        }
+    }
+    proc branch_um {driver term} {
+        lassign [$driver getAvgXY] found x0 y0
+        lassign [$term getAvgXY] found x1 y1
+        expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$::block getDbUnitsPerMicron])}
+    }
+
+    # Tapped nets: those that gain a pin, by their drivers as they stand
+    set tapped {}
+    foreach entry $resolved {
+        lassign $entry kind term net_name
+        if {$kind eq "new_net" || [dict exists $new_nets $net_name]} continue
+        set driver [driver_of [find_net $net_name]]
+        if {$driver eq ""} { refuse "$net_name has no driving cell to price" }
+        dict lappend tapped [term_name $driver] [list $driver $term]
+    }
+    extract_parasitics -for_timing
+    set extracted [dict map {pin branches} $tapped { setup_slacks $pin }]
+    estimate_parasitics -placement
+    set estimated [dict map {pin branches} $tapped { setup_slacks $pin }]
+
+    foreach inst [dict values $spares] { $inst setDoNotTouch 0 }
+    foreach entry $resolved {
+        lassign $entry kind term net_name
+        if {$kind ne "new_net"} { $term disconnect }
+        set net [find_net $net_name]
+        if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
+        $term connect $net
+    }
+    estimate_parasitics -placement
+    puts "eco_metal: price of each tapped driver, setup at [join $scenes {, }] (ps): routed before, placement estimate before and after, routed foreseen"
+    dict for {pin branches} $tapped {
+        set after [setup_slacks $pin]
+        set lengths [lmap branch $branches { format %.1f [branch_um {*}$branch] }]
+        set foreseen [lmap routed [dict get $extracted $pin] before [dict get $estimated $pin] now $after {
+            expr {[string is double $routed] && [string is double $now] ? $routed + $now - $before : "untimed"}
+        }]
+        set show {{values} { join [lmap value $values { expr {[string is double $value] ? [format %.1f $value] : $value} }] " " }}
+        puts [format "eco_metal: price %-40s %2d branches (%s um): %s | %s | %s | %s" $pin [llength $branches] [join $lengths ", "] \
+            [apply $show [dict get $extracted $pin]] [apply $show [dict get $estimated $pin]] [apply $show $after] [apply $show $foreseen]]
+    }
+    dict for {net_name line} $new_nets {
+        set driver [driver_of [find_net $net_name]]
+        puts [format "eco_metal: new net %-28s setup through %s on placement estimates: %s ps" $net_name [term_name $driver] \
+            [join [lmap value [setup_slacks [term_name $driver]] { expr {[string is double $value] ? [format %.1f $value] : $value} }] " "]]
+    }
+    # the worst new path in full, with loads and slopes
+    set worst ""
+    dict for {net_name line} $new_nets {
+        set pin [term_name [driver_of [find_net $net_name]]]
+        set slack [lindex [setup_slacks $pin] 0]
+        if {[string is double $slack] && ($worst eq "" || $slack < [lindex $worst 0])} { set worst [list $slack $pin] }
+    }
+    if {$worst ne ""} {
+        puts "eco_metal: worst new path at [lindex $scenes 0], through [lindex $worst 1]"
+        report_checks -through [sta_pin [lindex $worst 1]] -scenes [lindex $scenes 0] -path_delay max -fields {cap slew} -digits 1
+    }
+    file mkdir $metal_dir
+    write_verilog -remove_cells $filler_cells $metal_dir/edited_cells.v
+    puts "eco_metal: dry run, edited netlist in $metal_dir/edited_cells.v, nothing routed or saved"
+    exit
+}
+
 extract_parasitics -for_timing
 foreach entry $resolved {
     lassign $entry kind term
@@ -283,6 +368,10 @@ foreach name [dict keys $touched] {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [dict get $wires_after $name] eq ""} { lappend unrouted $name }
 }
 puts "eco_metal: [llength $rerouted] of [dict size $touched] nets of the edits rerouted ([join [lsort $rerouted] {, }])"
+set nets_file [open $metal_dir/rerouted_nets.tsv w]
+foreach name [lsort $rerouted] { puts $nets_file "edited\t$name" }
+foreach name [lsort $others] { puts $nets_file "neighbour\t$name" }
+close $nets_file
 puts "eco_metal: [llength $others] other nets rerouted[expr {[llength $others] ? " ([join [lsort $others] {, }])" : ""}]"
 set faults [wiring_faults]
 puts "eco_metal: $faults wiring faults, [dict get $result violations] routing violations"
