@@ -29,6 +29,7 @@ SHOWN = 5
 LONGEST_CLOCK_PATH = 200
 REGISTER_BUCKET = 10.0
 TIE_MARGIN = 8
+EDIT_KINDS = ("new_net", "join", "move")
 
 SKIPPED_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "HISTORY",
                       "DIEAREA", "ROW", "TRACKS", "GCELLGRID"}
@@ -508,8 +509,17 @@ class Group:
         self.id = f"g{number}"
         self.cells = {}
         self.problems = []
+        self.used = []
         self.complete = False
         self.x = self.y = 0.0
+
+    def unused(self):
+        return [role for role in self.cells if role != TIE_ROLE and role not in self.used]
+
+    # A group counts for reach while it was whole as built and one of its
+    # logic spares is still unused
+    def available(self):
+        return not self.problems and bool(self.unused())
 
 
 def find_groups(design, settings):
@@ -540,6 +550,41 @@ def find_groups(design, settings):
     return [groups[key] for key in sorted(groups)], strays
 
 
+# Edit list of a metal-only fix: new_net NET INST PIN, join INST PIN NET,
+# move INST PIN NET, tab-separated
+
+Edit = collections.namedtuple("Edit", "line kind instance pin net")
+
+
+def read_edits(path):
+    edits = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            line = line.rstrip("\r\n")
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 4 or fields[0] not in EDIT_KINDS or "" in fields:
+                raise ReportError(f"{path}:{number}: not a tab-separated edit: {line}")
+            if fields[0] == "new_net":
+                net, instance, pin = fields[1:]
+            else:
+                instance, pin, net = fields[1:]
+            edits.append(Edit(number, fields[0], plain(instance), pin, plain(net)))
+    if not edits:
+        raise ReportError(f"{path} holds no edit")
+    return edits
+
+
+def mark_used(groups, edits):
+    """A group with a cell that the edit list names is no longer complete."""
+    named = {edit.instance for edit in edits}
+    for group in groups:
+        group.used = [role for role, cell in group.cells.items() if cell.name in named]
+        if group.used:
+            group.complete = False
+
+
 def is_standard(component):
     return component.kind not in ("macro", "fill")
 
@@ -551,6 +596,10 @@ def logic_cells(design, settings):
 
 def group_grid(groups, settings):
     return PointGrid([(group.x, group.y, group) for group in groups if group.complete], settings.reach)
+
+
+def reach_grid(groups, settings):
+    return PointGrid([(group.x, group.y, group) for group in groups if group.available()], settings.reach)
 
 
 def spare_names(design, settings):
@@ -583,12 +632,17 @@ def shown(names):
     return ", ".join(names[:SHOWN]) + more
 
 
-def report_counts(report, design, settings, groups, strays):
+def report_counts(report, design, settings, groups, strays, edited):
     spares = [design.components[name] for name in sorted(spare_names(design, settings))]
     by_cell = collections.Counter(spare.master for spare in spares)
     report.info("spare cells by cell: " + ", ".join(f"{cell} {count}" for cell, count in sorted(by_cell.items())))
     complete = [group for group in groups if group.complete]
-    report.info(f"{len(spares)} spare cells, {len(groups)} groups found, {len(complete)} complete")
+    text = f"{len(spares)} spare cells, {len(groups)} groups found, {len(complete)} complete"
+    if edited:
+        partly = sum(1 for group in groups if group.used and group.unused())
+        spent = sum(1 for group in groups if group.used and not group.unused())
+        text += f", {partly} partly used, {spent} with every logic spare used"
+    report.info(text)
 
     problems = [problem for group in groups for problem in group.problems]
     problems += [f"{name} names no group and role" for name in strays]
@@ -614,7 +668,55 @@ def area(design, component):
     return width * height
 
 
-def report_connections(report, design, settings, groups):
+def check_edits(report, design, settings, groups, edits):
+    """Offenders and the pins that the edit list names, each with its edit."""
+    roles = {cell.name: role for group in groups for role, cell in group.cells.items()}
+    for group in groups:
+        for role in group.used:
+            cell = group.cells[role]
+            report.info(f"used spare {cell.name} ({group.id} {role}, {cell.master}) at {place(cell)}")
+
+    offenders = []
+    listed = {}
+    new_nets = {}
+    for edit in edits:
+        name = f"{edit.instance}/{edit.pin}"
+        where = f"line {edit.line} {edit.kind}"
+        if (edit.instance, edit.pin) in listed:
+            offenders.append(f"{name} on lines {listed[edit.instance, edit.pin].line} and {edit.line}")
+            continue
+        listed[edit.instance, edit.pin] = edit
+        component = design.components.get(edit.instance)
+        if component is None or edit.pin not in design.macros[component.master].pins:
+            offenders.append(f"{name} ({where}) is no pin of the DEF")
+            continue
+        net = design.pins[edit.instance].get(edit.pin)
+        report.info(f"edit {where}: {name} to {edit.net}, on {net or 'no net'}")
+        if net != edit.net:
+            offenders.append(f"{name} on {net or 'no net'}, not {edit.net} ({where})")
+        if edit.kind == "new_net":
+            if edit.net in new_nets:
+                offenders.append(f"{edit.net} is made on lines {new_nets[edit.net]} and {edit.line}")
+            new_nets[edit.net] = edit.line
+            if roles.get(edit.instance) in (None, TIE_ROLE):
+                offenders.append(f"{name} drives {edit.net} ({where}) and is no spare")
+            drivers = design.drivers(edit.net) if edit.net in design.nets else []
+            if drivers != [(edit.instance, edit.pin)]:
+                offenders.append(f"{edit.net} driven by {' '.join('/'.join(pair) for pair in drivers) or 'nothing'}, "
+                                 f"not by {name} alone ({where})")
+        elif design.macros[component.master].pins[edit.pin] != "INPUT":
+            offenders.append(f"{name} ({where}) is no input")
+
+    # A new net holds only the pins that the list puts on it
+    for net in new_nets:
+        strangers = [f"{instance}/{pin}" for instance, pin in design.nets.get(net, []) if (instance, pin) not in listed]
+        if strangers:
+            offenders.append(f"{net} holds {' '.join(strangers)}, which the edit list does not name")
+    return offenders, listed
+
+
+def spare_pins(design, settings, groups, listed):
+    """Every spare input on its group's tie net and every output open, but for the listed pins."""
     offenders = []
     inputs = outputs = 0
     tie_nets = {}
@@ -627,6 +729,8 @@ def report_connections(report, design, settings, groups):
             macro = design.macros[cell.master]
             pins = design.pins.get(cell.name, {})
             for pin, direction in macro.pins.items():
+                if (cell.name, pin) in listed:
+                    continue
                 if direction == "INPUT":
                     inputs += 1
                     if pins.get(pin) != tie_net:
@@ -638,6 +742,16 @@ def report_connections(report, design, settings, groups):
                     outputs += 1
                     if pin in pins:
                         offenders.append(f"{cell.name}/{pin} drives {pins[pin]}")
+    return offenders, inputs, outputs, tie_nets
+
+
+def report_connections(report, design, settings, groups, edits=None):
+    offenders = []
+    listed = {}
+    if edits is not None:
+        offenders, listed = check_edits(report, design, settings, groups, edits)
+    pin_offenders, inputs, outputs, tie_nets = spare_pins(design, settings, groups, listed)
+    offenders += pin_offenders
 
     # Every tie net: one driver, its group's tie cell, and loads of its group only
     named = re.compile(re.escape(settings.prefix) + r"g\d\d+_" + TIE_NET_SUFFIX + "$")
@@ -654,18 +768,35 @@ def report_connections(report, design, settings, groups):
                      if instance not in {cell.name for cell in group.cells.values()}]
         if strangers:
             offenders.append(f"{net} loads {' '.join(strangers)} outside {group.id}")
-    report.check("connections", not offenders,
-                 f"{len(offenders)} offenders: {shown(offenders)}" if offenders
-                 else f"{len(tie_nets)} tie nets each driven by its own tie cell, {inputs} spare inputs tied, "
-                      f"{outputs} spare outputs open")
+
+    summary = (f"{len(tie_nets)} tie nets each driven by its own tie cell, {inputs} spare inputs tied, "
+               f"{outputs} spare outputs open")
+    if edits is not None:
+        used = [group.cells[role].name for group in groups for role in group.used]
+        on_spares = sum(1 for instance, _ in listed if instance in used)
+        summary += (f", {len(listed)} pins on the edit list's nets ({on_spares} of them on "
+                    f"{len(used)} used spares)")
+    report.check("connections", not offenders, f"{len(offenders)} offenders: {shown(offenders)}" if offenders
+                 else summary)
 
 
-def report_coverage(report, design, settings, groups):
-    grid = group_grid(groups, settings)
+def report_coverage(report, design, settings, groups, edited):
+    grid = reach_grid(groups, settings)
     cells = logic_cells(design, settings)
-    if not any(group.complete for group in groups):
-        report.check("coverage", False, f"no complete group for {len(cells)} logic cells")
+    counted = sum(1 for group in groups if group.available())
+    if not counted:
+        kind = "group with unused spares" if edited else "complete group"
+        report.check("coverage", False, f"no {kind} for {len(cells)} logic cells")
         return
+    distance, cell, group, beyond = worst_reach(grid, cells, settings)
+    report.check("coverage", beyond == 0,
+                 f"worst {distance:.2f} um from {cell.name} at {place(cell)} to {group.id}, "
+                 f"{beyond} of {len(cells)} logic cells beyond {settings.reach} um"
+                 + (f", over the {counted} groups with unused spares" if edited else ""))
+
+
+def worst_reach(grid, cells, settings):
+    """Worst distance from a cell to the nearest point of the grid, that cell and point, and the cells beyond reach."""
     worst = (-1.0, None, None)
     beyond = 0
     for cell in cells:
@@ -674,10 +805,59 @@ def report_coverage(report, design, settings, groups):
             beyond += 1
         if distance > worst[0]:
             worst = (distance, cell, point[2])
-    distance, cell, group = worst
-    report.check("coverage", beyond == 0,
-                 f"worst {distance:.2f} um from {cell.name} at {place(cell)} to {group.id}, "
-                 f"{beyond} of {len(cells)} logic cells beyond {settings.reach} um")
+    return worst + (beyond,)
+
+
+def role_reach(design, settings, groups):
+    """Groups with the role's spare unused, worst distance, farthest logic cell and cells beyond reach, by role."""
+    cells = logic_cells(design, settings)
+    results = {}
+    known = {}
+    for role in settings.group:
+        if role == TIE_ROLE:
+            continue
+        holding = [group for group in groups if not group.problems and role in group.cells and role not in group.used]
+        key = tuple(group.id for group in holding)
+        if key not in known:
+            if holding:
+                grid = PointGrid([(group.x, group.y, group) for group in holding], settings.reach)
+                distance, cell, _, beyond = worst_reach(grid, cells, settings)
+                known[key] = (len(holding), distance, cell.name, beyond)
+            else:
+                known[key] = (0, None, "-", len(cells))
+        results[role] = known[key]
+    return results
+
+
+def reach_columns(count, distance, beyond):
+    worst = "none" if distance is None else f"{distance:.2f}"
+    return f"{count:>6} {worst:>7} {beyond:>6}"
+
+
+def report_role_reach(report, design, settings, groups, baseline_path):
+    baseline = Design(baseline_path, design.macros)
+    report.info(f"read baseline {baseline_path}: {len(baseline.components)} components, {len(baseline.nets)} nets")
+    baseline_groups, _ = find_groups(baseline, settings)
+
+    # The baseline's spares count as unused only where every one is tied and open
+    offenders = spare_pins(baseline, settings, baseline_groups, {})[0]
+    if offenders:
+        raise ReportError(f"baseline {baseline_path}: {len(offenders)} spare pins off their tie nets "
+                          f"({shown(offenders)}), so it is no baseline of unused spares")
+
+    release = role_reach(design, settings, groups)
+    before = role_reach(baseline, settings, baseline_groups)
+    report.info(f"reach by role, for information, since the {settings.reach} um target applies to the group "
+                f"reach above: the groups that hold an unused spare of the role, the worst distance (um) from a "
+                f"placed logic cell to the centre of the nearest one and the logic cells beyond {settings.reach} um, "
+                f"in the release and in the baseline")
+    report.info(f"  {'':<29} {'release':<21}   baseline")
+    report.info(f"  {'role':<6} {'cell':<22} {'groups':>6} {'worst':>7} {'beyond':>6}   "
+                f"{'groups':>6} {'worst':>7} {'beyond':>6}  farthest logic cell in the release")
+    for role, (count, distance, farthest, beyond) in release.items():
+        count_before, distance_before, _, beyond_before = before[role]
+        report.info(f"  {role:<6} {settings.group[role]:<22} {reach_columns(count, distance, beyond)}   "
+                    f"{reach_columns(count_before, distance_before, beyond_before)}  {farthest}")
 
 
 def trace_clock(design, leaf, memo):
@@ -720,7 +900,7 @@ def trace_clock(design, leaf, memo):
     return state
 
 
-def report_clock_leaves(report, design, settings, groups):
+def report_clock_leaves(report, design, settings, groups, edited):
     registers = [component for name, component in design.components.items()
                  if component.kind == "register" and not name.startswith(settings.prefix)]
     if len(registers) < settings.unit_registers:
@@ -752,6 +932,7 @@ def report_clock_leaves(report, design, settings, groups):
 
     worst = None
     counted = 0
+    units = set()
     for group in groups:
         # only registers within reach vote; a group with none has no unit
         # equal distances in the DEF's order, as the insertion ranks them
@@ -765,22 +946,34 @@ def report_clock_leaves(report, design, settings, groups):
         if unit not in settings.clock_units:
             report.info(f"{text} clock sink -")
             continue
-        counted += 1
         if sinks[unit] is None:
             distance = float("inf")
-            report.info(f"{text} clock sink none ({unit} has no ungated, unscheduled leaf)")
+            text += f" clock sink none ({unit} has no ungated, unscheduled leaf)"
         else:
             distance, point = sinks[unit].nearest(group.x, group.y)[0]
-            report.info(f"{text} clock sink {distance:.2f} um ({point[2].name})")
+            text += f" clock sink {distance:.2f} um ({point[2].name})"
+
+        if not group.available():
+            reason = "incomplete as built" if group.problems else "every logic spare used"
+            report.info(f"{text}, not counted ({reason})")
+            continue
+        if group.used:
+            text += f", {' '.join(group.used)} used"
+        report.info(text)
+        counted += 1
+        units.add(unit)
         if worst is None or distance > worst[0]:
             worst = (distance, group, unit)
+    kind = " with unused spares" if edited else ""
     if worst is None:
-        report.check("clock_reach", False, f"no group lies in {', '.join(settings.clock_units)}")
+        report.check("clock_reach", False, f"no group{kind} lies in {', '.join(settings.clock_units)}")
         return
     distance, group, unit = worst
-    report.check("clock_reach", distance <= settings.clock_reach,
-                 f"worst {distance:.2f} um ({group.id} in {unit}) over {counted} groups in "
-                 f"{', '.join(settings.clock_units)} (max {settings.clock_reach} um)")
+    missing = [unit for unit in settings.clock_units if unit not in units]
+    report.check("clock_reach", distance <= settings.clock_reach and not missing,
+                 f"worst {distance:.2f} um ({group.id} in {unit}) over {counted} groups{kind} in "
+                 f"{', '.join(settings.clock_units)} (max {settings.clock_reach} um)"
+                 + (f", no group counted in {', '.join(missing)}" if missing else ""))
 
 
 def report_near_critical(report, design, settings, groups, path):
@@ -856,8 +1049,12 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--near-critical")
     parser.add_argument("--read-logic-registers", default="u_regs.prdata_q*")
+    parser.add_argument("--edits")
+    parser.add_argument("--baseline-def")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
+    if bool(arguments.edits) != bool(arguments.baseline_def):
+        parser.error("--edits and --baseline-def go together")
 
     report = Report()
     try:
@@ -868,11 +1065,21 @@ def main():
         groups, strays = find_groups(design, settings)
         if not groups and not strays:
             raise ReportError(f"no {settings.prefix} cell in {arguments.def_file}")
+        edits = None
+        if arguments.edits:
+            edits = read_edits(arguments.edits)
+            mark_used(groups, edits)
+            used = sum(len(group.used) for group in groups)
+            report.info(f"read {arguments.edits}: {len(edits)} edits, {used} used spares, "
+                        f"whose groups are no longer complete")
 
-        report_counts(report, design, settings, groups, strays)
-        report_connections(report, design, settings, groups)
-        report_coverage(report, design, settings, groups)
-        report_clock_leaves(report, design, settings, groups)
+        edited = edits is not None
+        report_counts(report, design, settings, groups, strays, edited)
+        report_connections(report, design, settings, groups, edits)
+        report_coverage(report, design, settings, groups, edited)
+        if edited:
+            report_role_reach(report, design, settings, groups, arguments.baseline_def)
+        report_clock_leaves(report, design, settings, groups, edited)
         if arguments.near_critical:
             report_near_critical(report, design, settings, groups, arguments.near_critical)
         report_read_logic(report, design, settings, groups, arguments.read_logic_registers)

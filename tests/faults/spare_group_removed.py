@@ -9,12 +9,17 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import spare_report
 
 
-def choose_group(design, settings):
+def choose_group(design, settings, edits):
     groups, _ = spare_report.find_groups(design, settings)
+
+    # A group that the fix uses is not removed, since its cells stay on the fix's nets, but its
+    # unused spares still give reach
+    if edits is not None:
+        spare_report.mark_used(groups, edits)
     complete = [group for group in groups if group.complete]
     if len(complete) < 2:
         raise spare_report.ReportError(f"{len(complete)} complete groups, too few to remove one")
-    grid = spare_report.group_grid(groups, settings)
+    grid = spare_report.reach_grid(groups, settings)
 
     # A cell only loses its reach when its nearest group goes and the next one is too far
     lost = {group.id: 0 for group in complete}
@@ -23,7 +28,7 @@ def choose_group(design, settings):
         (first, nearest), (second, _) = grid.nearest(cell.x, cell.y, 2)
         if first > settings.reach:
             already += 1
-        elif second > settings.reach:
+        elif second > settings.reach and nearest[2].id in lost:
             lost[nearest[2].id] += 1
     group = max(complete, key=lambda candidate: (lost[candidate.id], -int(candidate.number)))
     return group, already + lost[group.id]
@@ -77,12 +82,14 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7", "lef"))
     parser.add_argument("--settings", default="flow/settings/eco_spare.tcl")
+    parser.add_argument("--edits")
     arguments = parser.parse_args()
 
     try:
         settings = spare_report.read_settings(arguments.settings)
         design = spare_report.Design(arguments.def_file, spare_report.read_lef(arguments.lef_dir))
-        group, beyond = choose_group(design, settings)
+        edits = spare_report.read_edits(arguments.edits) if arguments.edits else None
+        group, beyond = choose_group(design, settings, edits)
         names = {cell.name for cell in group.cells.values()}
         net = f"{settings.prefix}g{group.number}_{spare_report.TIE_NET_SUFFIX}"
         rewrite(arguments.def_file, names, net)
