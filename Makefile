@@ -150,3 +150,4 @@ include flow/eco_clip.mk
 include flow/grade_1200.mk
 include flow/eco_spare.mk
 include flow/eco_metal.mk
+include flow/eco_sat.mk

@@ -125,6 +125,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
+	$(MAKE) --no-print-directory sat-signoff || status=1; \
 	$(MAKE) --no-print-directory release-hashes || status=1; \
 	exit $$status
 

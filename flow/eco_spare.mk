@@ -113,9 +113,10 @@ spare-integration-tables: $(SPARE_BUILD)/final.odb scripts/spare_table.py
 
 # The released final DEFs against their hashes: releases 1.0 and 1.1 (runs
 # r07 and r08), release 1.2 (the grade's layout of run r09, signed off in
-# run r10) and release 1.3 (run r11). No later build may change one.
+# run r10), release 1.3 (run r11) and release 1.4 (run r12,
+# flow/eco_sat.mk). No later build may change one.
 RELEASED_HASHES := runs/released_defs.sha256
-release-hashes: $(BUILD)/final.odb $(ECO_BUILD)/final.odb grade-gds $(SPARE_BUILD)/final.gds
+release-hashes: $(BUILD)/final.odb $(ECO_BUILD)/final.odb grade-gds $(SPARE_BUILD)/final.gds build/sat/final.gds
 	@sha256sum --strict -c $(RELEASED_HASHES)
 
 # Sign-off of release 1.3, in a folder of its own
