@@ -156,7 +156,7 @@ diff -ruN base/tb/README.rst full/tb/README.rst
  
  A read is decoded at the clk_apb edge before the one that ends it, and
  returns a snapshot that the core took earlier. The snapshot reaches the APB
-@@ -169,14 +173,92 @@
+@@ -169,14 +173,96 @@
  
  Weight set C (every weight at -32768) clips every bin of case c6, a third
  in I only, a third in Q only and a third in both. ``test=kernel`` ends with
@@ -224,10 +224,13 @@ diff -ruN base/tb/README.rst full/tb/README.rst
 +first new snapshot must give 0. After the third climb an APB reset alone
 +must read 0 in its first cycle and 0xFFFF once a snapshot has come.
 +
-+Cover points in the top of the bench read ``u_out.clip_bins``,
-+``accepted_clip`` and ``port_clip`` of the design and drive nothing. Each
-+counts the beats that met one case, and ``test=kernel`` prints the seven
-+counts and fails when one of them is 0:
++Cover points in the top of the bench count the beats that met each case.
++They use only the ports and the scoreboard, which records for every beat
++that ul takes its clipped bins, the bench's count before it and what the
++beat at the edge before added. The count before a beat includes the flags
++of a beat taken at the edge before, which the design adds a cycle late, so
++it equals the S that the beat meets. ``test=kernel`` prints the seven counts
++and fails when one of them is 0:
 +
 +.. list-table::
 +   :header-rows: 1
@@ -236,18 +239,19 @@ diff -ruN base/tb/README.rst full/tb/README.rst
 +   * - Cover point
 +     - Counts a beat taken
 +   * - 0xFFFE, two bins
-+     - after a cycle with ul_tready low, no accepted flags left to add,
-+       count 0xFFFE, both flags set
++     - with ul_tready low at the edge before, S = 0xFFFE, two clipped bins
 +   * - 0xFFFE, one bin
-+     - as above with one flag set
++     - as above with one clipped bin
 +   * - 0xFFFF, one bin
-+     - as above at count 0xFFFF
++     - as above at S = 0xFFFF
 +   * - 0xFFFF, two bins
-+     - as above at count 0xFFFF with both flags set
++     - as above at S = 0xFFFF with two clipped bins
 +   * - 0xFFFE, flags pending
-+     - with accepted flags not yet added, S = 0xFFFE and a flag set
++     - right after a beat that added to the count, S = 0xFFFE and at least
++       one clipped bin
 +   * - 0xFFFF, flags pending
-+     - with accepted flags not yet added, S = 0xFFFF and a flag set
++     - right after a beat that added to the count, S = 0xFFFF and at least
++       one clipped bin
 +   * - restart from 0
 +     - the first clipped beat after a core reset that found the count at
 +       0xFFFF, joining a count of 0
@@ -255,7 +259,7 @@ diff -ruN base/tb/README.rst full/tb/README.rst
  .. list-table::
     :header-rows: 1
     :widths: 18 82
-@@ -185,20 +267,22 @@
+@@ -185,20 +271,22 @@
       - CLIP_BINS checks
     * - every run
       - At the end, once ul has rested for 80 ns, CLIP_BINS must equal the
@@ -286,7 +290,7 @@ diff -ruN base/tb/README.rst full/tb/README.rst
     * - ``test=reset_core``
       - After each core reset case, symbol 8 (c2) is held on ul from beat
         200 for 3 us. Reads in the hold must give the 266 clipped bins
-@@ -218,8 +302,10 @@
+@@ -218,8 +306,10 @@
         the 24 resets of the FIFO transfers and the core reset of ``cut``.
         The count is 0 at each of them.
  
@@ -299,7 +303,7 @@ diff -ruN base/tb/README.rst full/tb/README.rst
  
  .. list-table::
     :header-rows: 1
-@@ -246,12 +332,40 @@
+@@ -246,12 +336,39 @@
       - ``reset_core`` fails in the first cycle after the reset (reads 0
         against 266).
  
@@ -321,20 +325,19 @@ diff -ruN base/tb/README.rst full/tb/README.rst
 +   * - no trim, so the count wraps as in release 1.3
 +     - ``kernel`` fails. After 0xFFFE met by a beat of two CLIP_BINS reads
 +       0 against 65,535, and after the first climb 3,011 against 65,535.
-+       The covers of 0xFFFF met by a beat of one, of 0xFFFF met with flags
-+       pending and of the restart from 0 are never hit.
 +   * - room counted below 0xFFFE, so the count stops at 0xFFFE
 +     - ``kernel`` fails. Every read after the first climb reaches 0xFFFE
-+       gives 65,534 against 65,535, and none of the three 0xFFFF covers
-+       nor the restart cover is hit.
++       gives 65,534 against 65,535.
 +   * - INFO.REV = 1
 +     - all twelve runs fail at the defaults after the first reset.
 +   * - room taken from the count alone, without the accepted flags not
 +       yet added
 +     - ``kernel`` fails in the third climb, where the burst carries the
 +       count past 0xFFFF (reads 169 in traffic and 199 at rest against
-+       65,535). The cover of 0xFFFF met with flags pending is never hit.
-+       Without the third climb this fault passed every run.
++       65,535). Without the third climb this fault passed every run.
++
++The cover points follow the bench's own count, so they were hit in every
++one of these copies and catch none of the faults. The reads do.
 +
 +With the release 1.1 checks the twelve runs took 20.7 s of simulation
 +together in sign-off run b2, against 16.8 s for the release 1.0 bench on
@@ -346,7 +349,7 @@ diff -ruN base/tb/README.rst full/tb/README.rst
  
  Running
  -------
-@@ -285,6 +399,12 @@
+@@ -285,6 +402,15 @@
  
  The bench leaves these weaknesses in its CLIP_BINS checks:
  
@@ -356,10 +359,13 @@ diff -ruN base/tb/README.rst full/tb/README.rst
 +* The two states that cut a beat are met only by the five cases in the
 +  table above, in ``test=kernel``, whose three climbs take 251 symbols of
 +  set C. None of them falls under random ul_tready.
++* The cover points show that the stimulus brought the bench's count to each
++  state. That the design's own count was there too is shown only by the
++  exact reads around each case.
  * A counter that counts pairs when they are formed shows only where clipped
    pairs wait behind a low ul_tready: the two holds of the clipping phase
    and the hold in ``test=reset_core``. The long holds of
-@@ -296,7 +416,7 @@
+@@ -296,7 +422,7 @@
    ``reset_min`` read a nonzero count across a reset.
  * The 80 ns age is the bench's own bound, taken from the structure of the
    status handshake. The interface gives only "a few clk_apb cycles".
@@ -371,71 +377,55 @@ diff -ruN base/tb/README.rst full/tb/README.rst
 diff -ruN base/tb/sic_tb.sv full/tb/sic_tb.sv
 --- a/tb/sic_tb.sv
 +++ b/tb/sic_tb.sv
-@@ -255,6 +255,63 @@
+@@ -255,6 +255,47 @@
      .irq           (irq)
    );
  
-+  // Cover points of CLIP_BINS at its limit, read from the output stage and
-+  // never driven. In the first four a beat meets the count after a cycle
-+  // with ul_tready low and no accepted flags left to add, so the count sat
-+  // at the state while the beat waited. In the next two it meets S, the
-+  // count plus the flags accepted in the cycle before.
-+  int   cover_fffe_two = 0;
-+  int   cover_fffe_one = 0;
-+  int   cover_ffff_one = 0;
-+  int   cover_ffff_two = 0;
-+  int   cover_fffe_pending = 0;
-+  int   cover_ffff_pending = 0;
-+  int   cover_restart = 0;
-+  logic ready_before = 0;
-+  bit   restart_armed = 0;
++  // Cover points of CLIP_BINS at its limit, taken from the bench's own count
++  // at each beat that ul takes. The first four need ul_tready low at the edge
++  // before, so the count sat at the state while the beat waited. In the next
++  // two the beat follows one whose flags the design has not yet added.
++  int cover_fffe_two = 0;
++  int cover_fffe_one = 0;
++  int cover_ffff_one = 0;
++  int cover_ffff_two = 0;
++  int cover_fffe_pending = 0;
++  int cover_ffff_pending = 0;
++  int cover_restart = 0;
 +
-+  always @(posedge clk_core) begin
-+    logic [15:0] count;
-+    logic [1:0]  offered;
-+    logic [1:0]  accepted;
-+    logic [16:0] state;
++  always @(u_checker.beat_taken) begin
++    int count;
++    int clips;
 +
-+    count = dut.u_out.clip_bins;
-+    offered = dut.u_out.port_clip;
-+    accepted = dut.u_out.accepted_clip;
-+    state = 17'(count) + accepted[0] + accepted[1];
-+    if (rst_core_n && ul_tvalid === 1'b1 && ul_tready === 1'b1 && ready_before === 1'b0 && accepted === 2'b00) begin
-+      if (count === 16'hFFFE && offered === 2'b11)
++    count = u_checker.beat_count;
++    clips = u_checker.beat_clips;
++    if (u_checker.beat_after_stall) begin
++      if (count == CLIP_LIMIT - 1 && clips == 2)
 +        cover_fffe_two++;
-+      if (count === 16'hFFFE && (offered === 2'b01 || offered === 2'b10))
++      if (count == CLIP_LIMIT - 1 && clips == 1)
 +        cover_fffe_one++;
-+      if (count === 16'hFFFF && (offered === 2'b01 || offered === 2'b10))
++      if (count == CLIP_LIMIT && clips == 1)
 +        cover_ffff_one++;
-+      if (count === 16'hFFFF && offered === 2'b11)
++      if (count == CLIP_LIMIT && clips == 2)
 +        cover_ffff_two++;
 +    end
 +
-+    // a beat taken in the cycle after the one before it
-+    if (rst_core_n && ul_tvalid === 1'b1 && ul_tready === 1'b1 && accepted !== 2'b00 && offered !== 2'b00) begin
-+      if (state === 17'hFFFE)
++    if (u_checker.beat_pending > 0 && clips > 0) begin
++      if (count == CLIP_LIMIT - 1)
 +        cover_fffe_pending++;
-+      if (state === 17'hFFFF)
++      if (count == CLIP_LIMIT)
 +        cover_ffff_pending++;
 +    end
 +
-+    // the first clipped bins taken after a core reset that found the count
-+    // at its limit must join a count of 0
-+    if (restart_armed && rst_core_n && accepted !== 2'b00) begin
-+      if (count === 16'h0)
-+        cover_restart++;
-+      restart_armed = 0;
-+    end
-+    ready_before = ul_tready;
++    // first clipped beat after a core reset that found the count at its limit
++    if (u_checker.reset_at_limit && count == 0 && clips > 0)
++      cover_restart++;
 +  end
-+
-+  always @(negedge rst_core_n)
-+    restart_armed = dut.u_out.clip_bins === 16'hFFFF;
 +
    // Tests
  
    `include "sic_tests.svh"
-@@ -267,7 +324,7 @@
+@@ -267,7 +308,7 @@
      case (name)
        "workload":       return 400.0;
        "backpressure":   return 300.0;
@@ -715,7 +705,7 @@ diff -ruN base/tb/sic_tests.svh full/tb/sic_tests.svh
 diff -ruN base/tb/ul_checker.sv full/tb/ul_checker.sv
 --- a/tb/ul_checker.sv
 +++ b/tb/ul_checker.sv
-@@ -20,13 +20,15 @@
+@@ -20,17 +20,32 @@
    logic [4:0]  current_user;
    int          mismatches = 0;
  
@@ -734,7 +724,24 @@ diff -ruN base/tb/ul_checker.sv full/tb/ul_checker.sv
    realtime clip_time[$] = '{0.0};
    int      clip_count[$] = '{0};
    realtime last_beat_time = 0;
-@@ -65,16 +67,34 @@
+ 
++  // What the clipped-bin counter meets at each beat taken, for the cover
++  // points. beat_count is the bench's count before the beat, which holds the
++  // flags of a beat taken at the edge before, so it equals the design's count
++  // plus the flags that it has accepted and not yet added.
++  event beat_taken;
++  int   beat_count = 0;
++  int   beat_clips = 0;
++  int   beat_pending = 0;
++  bit   beat_after_stall = 0;
++  bit   reset_at_limit = 0;
++  int   added = 0;
++  int   last_added = 0;
++
+   int symbols_seen = 0;
+   int worst_latency = 0;
+   int ul_beats = 0;
+@@ -65,16 +80,34 @@
      clip_count.push_back(0);
    endfunction
  
@@ -771,7 +778,27 @@ diff -ruN base/tb/ul_checker.sv full/tb/ul_checker.sv
    // The symbol whose first beat carries this index. Entries expected to be
    // dropped are passed over; a symbol that had to leave before it is missing.
    function automatic bench_symbol match(int index);
-@@ -179,8 +199,10 @@
+@@ -148,6 +181,7 @@
+         fail("ul beat changed while ul_tready was low");
+     end
+ 
++    added = 0;
+     if (rst_core_n && tvalid === 1'b1 && tready) begin
+       ul_beats++;
+       last_beat_time = $realtime;
+@@ -169,6 +203,11 @@
+         fail($sformatf("ul_tuser changed from 0x%02h to 0x%02h at beat %0d", current_user, tuser, beat));
+       end
+ 
++      beat_count = clip_level();
++      beat_clips = (current != null && current.ul_cancelled) ? current.clips[beat] : 0;
++      beat_pending = last_added;
++      beat_after_stall = (last_ready === 1'b0);
++
+       if (current != null) begin
+         logic [63:0] want;
+         want = current.ul_cancelled ? current.cleaned[beat] : current.received[beat];
+@@ -179,11 +218,16 @@
          end
          if (current.ul_cancelled && current.clips[beat] > 0) begin
            clipped_bins += current.clips[beat];
@@ -783,6 +810,28 @@ diff -ruN base/tb/ul_checker.sv full/tb/ul_checker.sv
 +          end
          end
        end
+ 
++      added = clip_level() - beat_count;
++      -> beat_taken;
++
+       if (tlast !== (beat == UL_BEATS - 1))
+         fail($sformatf("ul_tlast is %b at beat %0d of a symbol", tlast, beat));
+ 
+@@ -203,6 +247,7 @@
+     last_tlast = tlast;
+     last_user = tuser;
+     last_reset_n = rst_core_n;
++    last_added = added;
+   end
+ 
+   // A core reset drops every symbol in flight and clears the counters.
+@@ -215,6 +260,7 @@
+     foreach (expected[i])
+       if (expected[i].rx_started && !expected[i].ul_done)
+         expected[i].outcome = DROPPED;
++    reset_at_limit = (clip_level() == CLIP_LIMIT);
+     clear_counts();
+   end
  
 diff -ruN base/tb/ul_sink.sv full/tb/ul_sink.sv
 --- a/tb/ul_sink.sv
