@@ -14,10 +14,13 @@ added five more (G1 to G5). Run r09, the grade's first layout, found one
 more that the reading had not (G5's follow-up). Release 1.3, spare cells
 added by ECO on release 1.1's routed database for later metal-only fixes,
 changes the architecture again, and a reading of its plan by one reviewer
-gave five more (SC1 to SC5). The table keeps each finding, what was done
-about it, and the test or run that covers it. Run r08 is the ECO's run,
-run r09 the grade's first layout, run r10 the grade's sign-off with the
-corrected bench, and run r11 the spares' run.
+gave five more (SC1 to SC5). Release 1.4, which makes CLIP_BINS stop at
+0xFFFF by wiring spares of release 1.3 in metal, changes the function and
+the layout again, and a reading of its plan by one reviewer gave five more
+(CS1 to CS5). The table keeps each finding, what was done about it, and
+the test or run that covers it. Run r08 is the ECO's run, run r09 the
+grade's first layout, run r10 the grade's sign-off with the corrected
+bench, run r11 the spares' run, and run r12 the metal-only fix.
 
 .. list-table::
    :header-rows: 1
@@ -503,3 +506,84 @@ corrected bench, and run r11 the spares' run.
      - the spare report, and the planted fault spare_group_removed, which
        removes the group whose loss uncovers most cells and fails the
        report's reach item (run r11)
+   * - CS1
+     - The first plan decoded the room from count bits 1:0 and the two
+       accepted flags, the nets that start the counter's ripple. A 25 um
+       branch with two or three gate pins adds about 5.3 fF (0.173 fF/um
+       and the pins), and the scan flop's output at SS slows by about
+       7.3 ps/fF at x1 (4.8 at x2, 3.2 to 4.0 at x3), so the ripple loses
+       17 to 39 ps. No run had measured its margin (run r08 bounds it only
+       by the worst path, +19.6 ps), and a metal-only fix can size or
+       buffer nothing.
+     - high
+     - The room is the complement of S = count + accepted flags. It is
+       below 2 exactly when count bits 15:2 are all ones and S[1] is one,
+       and 0 when S[0] is one too. The trim reads count bits 15:2 at the
+       outputs of their inverters, S[1:0] at the D nets of count bits 1:0
+       and the port's flags, and leaves ul_tready's net, the accepted
+       flags, the registers' QN outputs and the carry chain alone. A first
+       layout that read the count at the QN outputs cost the ripple from
+       count bit 1 4 ps at SS through the side inputs of its OR2 chain,
+       so the taps moved to the inverters. Each new wire is priced on
+       placement estimates before routing.
+     - the counter's timing before and after, from each tapped net
+       (``make sat-counter-timing``, in run r12's record), and the whole
+       sign-off of release 1.4; run r12: the counter's worst setup at SS
+       14.8 ps in the layout tool against release 1.3's 16.5 ps on the
+       same path
+   * - CS2
+     - With count = 0xFFFF, accepted flags 01 and port flags 01 (a state
+       reachable only from scan), 16-bit arithmetic gives room 0xFFFF and
+       passes the flag, while a decode of count bits 1:0 and the flags
+       gives room 0 and cuts it. The accepted flag's next state then
+       differs, and equivalence, which compares next-state functions in
+       every state, fails.
+     - medium
+     - The decode of CS1 equals the 16-bit arithmetic in every state,
+       because S can be 0xFFFE or 0xFFFF only when count bits 15:2 are
+       all ones. The patched RTL states the trim as that arithmetic
+       (room = 0xFFFF - count - accepted flags, the port's flags cut to
+       the room, bin 0's flag kept when one is cut), with the adder
+       unchanged.
+     - the equivalence proof of the edit list's netlist before routing
+       (``make sat-dry-equiv``), and the equivalence checker on the final
+       netlist (``make sat-equiv``)
+   * - CS3
+     - Beats of case c6 always carry two flags, and the held cases release
+       two beats back to back, so no run takes a beat at 0xFFFC or 0xFFFD
+       with one accepted flag pending. A decode that read room 1 as 2
+       there would let 0xFFFD + 1 + 2 wrap to 0, and an RTL written the
+       same way would pass equivalence with it.
+     - medium
+     - With the decode of CS1 only two states cut a beat, S = 0xFFFE and
+       S = 0xFFFF. Directed cases reach both with beats of one and of two
+       clipped bins, with ul_tready low at that moment.
+     - the directed saturation cases of the patched bench with their
+       cover points, and the planted trim that stops at 0xFFFE, which the
+       bench must fail in sign-off's faults check
+   * - CS4
+     - The router's incremental session laid 29 neighbours again for 44
+       tie nets in run r11, and 258 for 658 touched nets in run r08. The
+       fix sits among the output stage's 257 near-critical cells, so a
+       single re-laid neighbour would fail a goal of no more nets than the
+       edit list touches on an intact layout.
+     - medium
+     - The goal allows twice the touched nets (96 for the list's 48), as
+       the trial's did, and the run record names every re-laid neighbour.
+       Their paths are timed with the touched ones.
+     - sign-off's frozen and goals checks of release 1.4, and the run
+       record's list of re-laid neighbours (2 in run r12: ``_024408_`` and
+       ``net4174``)
+   * - CS5
+     - The spare report's connections item requires every spare input on
+       its tie net and every output open, so every edit of the fix fails
+       it. A group counts as complete while it holds every role, used or
+       not, so coverage after the fix would read as release 1.3's.
+     - medium
+     - The report reads the release's edit list. It holds the tie rule for
+       the unused spares only, checks every used pin against the list,
+       counts a used spare as gone and gives the reach of each role beside
+       release 1.3's figures. A removed group still fails its coverage
+       item.
+     - the spare report on release 1.4 with the edit list, and its planted
+       removed group (sign-off fault sat_spare_group_removed)

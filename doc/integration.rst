@@ -157,6 +157,29 @@ whose nearest groups are g24, g42 and g37.
 
 .. include:: integration_spares.rst
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with CLIP_BINS stopping at 0xFFFF and INFO.REV
+reading 2 (0x51C0_0206 with LANES = 6), so software can tell it from
+releases 1.1 to 1.3 by INFO. The fix is wired from 17 spare cells of
+groups g40, g11 and g24 in the metal layers alone, on release 1.3's routed
+database (run r12): every cell, fill included, keeps its name, master,
+place and orientation, and the scan chains and the clock tree are release
+1.3's. It drops into the SoC's layout in place of release 1.3. The
+outline, pins, pin order, keep-out and supply straps are unchanged, and
+its LEF is release 1.3's byte for byte (``make sat-handoff`` writes its
+views into ``build/views_sat`` and compares the LEF). Release 1.1's chains
+and pattern set apply unchanged, since no flop was added or used.
+
+The masks that the SoC orders again are the routing layers and vias that
+the fix touched, listed below from the layer compare of run r12 (``make
+sat-layers``). M1 and every layer below it are release 1.3's. The skew
+schedule shipped with the views is regenerated from release 1.4's database
+(``signoff/skew_schedule_sat.csv``).
+
+.. include:: integration_sat.rst
+
 Outline and layers
 ------------------
 

@@ -3,10 +3,13 @@ Interface
 
 This document says what is seen at the canceller's ports and registers.
 The arithmetic and the symbol handling that produce it are in
-:doc:`specification`. It covers releases 1.0, 1.1 and 1.2, which have the
-same ports. Release 1.1 adds the clipped-bin count CLIP_BINS to the
-register map and sets INFO.REV to 1. Release 1.2 is release 1.1 with
-clk_core at 1.2 GHz, and the last section says what that changes.
+:doc:`specification`. It covers releases 1.0 to 1.4, which have the same
+ports. Release 1.1 adds the clipped-bin count CLIP_BINS to the register
+map and sets INFO.REV to 1. Release 1.2 is release 1.1 with clk_core at
+1.2 GHz. Release 1.3 is release 1.1 with spare cells added to its layout,
+and it has release 1.1's function. Release 1.4 is release 1.3 with
+CLIP_BINS stopping at 0xFFFF and INFO.REV at 2. The last two sections say
+what releases 1.2 and 1.4 change.
 
 Ports
 -----
@@ -133,7 +136,7 @@ apb_pslverr is raised, and nothing changes, for an address that is not
 mapped, a write to a read-only register, a read of the kernel window, a
 kernel write beyond word 197, and a kernel commit while STATUS.IDLE is
 clear. A read that gets apb_pslverr returns 0. The registers end at 0x028
-in release 1.0 and at 0x02C in release 1.1, and every word after them, up
+in release 1.0 and at 0x02C in releases 1.1 to 1.4, and every word after them, up
 to the kernel window at 0x800, is unmapped. While clk_apb is in reset,
 apb_pready is low; an access that starts then completes once the reset
 has ended.
@@ -202,14 +205,14 @@ has ended.
      - INFO
      - RO
      - 0x51C0_RRLL
-     - bits 7:0 LANES, bits 15:8 REV (0 in release 1.0, 1 in release
-       1.1), bits 31:16 0x51C0
+     - bits 7:0 LANES, bits 15:8 REV (0 in release 1.0, 1 in releases
+       1.1 to 1.3, 2 in release 1.4), bits 31:16 0x51C0
    * - 0x02C
      - CLIP_BINS
      - RO
      - 0
-     - bits 15:0, bins sent on ul that clipped (release 1.1 only;
-       unmapped in release 1.0)
+     - bits 15:0, bins sent on ul that clipped; wraps in releases 1.1 to
+       1.3 and stops at 0xFFFF in release 1.4 (unmapped in release 1.0)
    * - 0x800 + 8w
      - KERNEL_LO
      - WO
@@ -235,7 +238,8 @@ Kernel memory content is unknown after power-up and is kept by every reset.
 
 STATUS.CORE_RESET is set while clk_core is in reset and until the first
 status snapshot after it. The counters and EST_CYCLES count since the last
-core reset, wrap at 16 bits, and reach the APB side a few clk_apb cycles
+core reset, wrap at 16 bits (except CLIP_BINS in release 1.4, which stops
+at 0xFFFF), and reach the APB side a few clk_apb cycles
 after they change. The APB side keeps its copy of the snapshot through a
 reset of clk_core alone, so until the first snapshot after that reset the
 counters and EST_CYCLES still read their values from before it, while
@@ -253,7 +257,7 @@ bit.
 Clipped-bin count
 ~~~~~~~~~~~~~~~~~
 
-CLIP_BINS (release 1.1) shows how often the subtraction of the leakage
+CLIP_BINS (releases 1.1 to 1.4) shows how often the subtraction of the leakage
 estimate clips the cleaned output, so that software can lower the scale of
 the kernel weights. A bin counts when out[m] = sat16(rx[m] - Y[m]) (see
 Convolution and output in :doc:`specification`) clamped its I part, its Q
@@ -264,29 +268,35 @@ that waits behind a low ul_tready is therefore not counted yet. A symbol
 sent unchanged (ul_tuser[0] = 0) carries its receive bins, so it never adds
 to the count.
 
-CLIP_BINS is cleared by every reset of clk_core, wraps at 16 bits, and
-reaches the APB side in the status snapshot with the other counters. A read
+CLIP_BINS is cleared by every reset of clk_core, wraps at 16 bits in
+releases 1.1 to 1.3 and stops at 0xFFFF in release 1.4, and reaches the APB side in the status snapshot with the other counters. A read
 returns the count that the core held when that snapshot was taken, the
 same moment as the other counters of the snapshot. The resets act on it as
 on the other counters. After a reset of clk_core alone, for example, it
 reads the count from before the reset until the first snapshot after it,
 and from then on the count since the reset. A cancelled symbol whose bins
-all clip adds 792, so 83 such symbols wrap the count, and software that
-reads it less often cannot tell how many times it wrapped.
+all clip adds 792, so 83 such symbols wrap the count in releases 1.1 to
+1.3, and software that reads it less often cannot tell how many times it
+wrapped. In release 1.4 the same symbols take the count to 0xFFFF, where it
+holds until the next reset of clk_core (see Release 1.4: CLIP_BINS stops
+at 0xFFFF).
 
-CLIP_BINS raises no interrupt, and the interrupts are the same in both
-releases.
+CLIP_BINS raises no interrupt, and the interrupts are the same in every
+release.
 
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Software reads INFO before it touches 0x02C. With REV = 0 (release 1.0),
 0x02C is unmapped, and a read or a write of it gets apb_pslverr. With
-REV = 1 (release 1.1), a read of 0x02C returns the count, and a write gets
-apb_pslverr and changes nothing, as for every read-only register. At
-LANES = 6, for example, INFO reads 0x51C0_0006 in release 1.0 and
-0x51C0_0106 in release 1.1. Release 1.2 reads as release 1.1 (see
-Release 1.2: the 1.2 GHz speed grade).
+REV = 1 (releases 1.1, 1.2 and 1.3, which have the same function), a read
+of 0x02C returns the count, which wraps at 16 bits, and a write gets
+apb_pslverr and changes nothing, as for every read-only register. With
+REV = 2 (release 1.4), 0x02C is read and written the same way, and the
+count stops at 0xFFFF. At LANES = 6, for example, INFO reads 0x51C0_0006
+in release 1.0, 0x51C0_0106 in releases 1.1 to 1.3 and 0x51C0_0206 in
+release 1.4. Software cannot tell releases 1.1, 1.2 and 1.3 apart by their
+registers (see Release 1.2: the 1.2 GHz speed grade).
 
 Requests that meet
 ------------------
@@ -329,12 +339,16 @@ complete.
      - Two APB writes while the first is still pending
      - The core ends with the last value written; it may or may not see
        the first.
-   * - STATUS and counters (CLIP_BINS in release 1.1)
+   * - STATUS and counters (CLIP_BINS from release 1.1)
      - APB read, core events (for CLIP_BINS, a beat taken on ul)
      - The read returns the latest complete snapshot, a few clk_apb
        cycles old; its fields are consistent with each other. CLIP_BINS
        holds the bins of a beat from the clk_core cycle after ul takes
-       it.
+       it. In release 1.4 a beat that meets a count near 0xFFFF adds only
+       the bins that are left, and the count then holds. Under full
+       clipping it reaches 0xFFFF about 0.74 ms after a core reset, so
+       software that reads it less often than that sees 0xFFFF, which
+       means at least 65,535 clipped bins since the last core reset.
    * - IRQ_STATUS
      - Write-1-to-clear, a new event in the same clk_apb cycle
      - The bit stays set.
@@ -400,3 +414,34 @@ ERR_PARTNER. The shortest symbol still lasts 8.92 us (10,703 cycles at
 1.2 GHz), so the deadlines stay within one and two shortest symbols, and
 the latency bound of :doc:`specification` (Cycle budget), 30,166 cycles,
 still holds. At 1.2 GHz it is 25.14 us, against 26.81 us in release 1.1.
+
+Release 1.4: CLIP_BINS stops at 0xFFFF
+--------------------------------------
+
+Release 1.4 is release 1.3 with the clipped-bin count changed in the metal
+layers, so that it stops at 0xFFFF instead of wrapping. Release 1.3 has
+release 1.1's function, so everything above that holds for release 1.1
+holds for release 1.4, except CLIP_BINS and INFO.REV. Release 1.4 takes
+release 1.3's place in the SoC's layout without a change there: its ports,
+pin places and pin order, outline, keep-out, routing layers and clock tree
+are release 1.3's.
+
+In release 1.4 the core's count is the smaller of 0xFFFF and the number of
+clipped bins accepted on ul since the last reset of clk_core. Once it
+reaches 0xFFFF it stays there until clk_core is reset. What counts, when a
+bin joins the count, the snapshot and the resets are as under Clipped-bin
+count, so a read returns the count of the latest snapshot, and after a
+reset of clk_apb alone CLIP_BINS reads 0 until the next snapshot.
+
+A beat taken on ul when fewer than two bins are left below 0xFFFF adds only
+what is left. With one left and both bins of the beat clipped, bin 0 is
+counted and bin 1 is not, and with none left nothing is counted.
+A read of 0xFFFF therefore means at least 65,535 clipped bins since the
+last core reset, and a core reset starts the count again from 0. With
+every bin of every cancelled symbol clipped, the count reaches 0xFFFF in
+the 83rd symbol, about 0.74 ms after the reset at the shortest symbol's
+cadence.
+
+INFO.REV reads 2, so INFO reads 0x51C0_0206 at LANES = 6. No register is
+added or moved, and every other field, counter and interrupt is release
+1.1's.

@@ -16,7 +16,9 @@ implementation is held to. The reference model (``model/sic_model.py``)
 follows this document bit for bit, and the RTL follows the model. Release
 1.1 adds a clipped-bin counter, built as an ECO on release 1.0's layout.
 Release 1.2 is release 1.1's RTL laid out again for clk_core at 1.2 GHz.
-The last two sections say what each of them changes.
+Release 1.3 adds spare cells to release 1.1's layout, and release 1.4
+wires some of them in metal so that the clipped-bin count stops at 0xFFFF.
+The last four sections say what each of them changes.
 
 Symbol pipeline
 ---------------
@@ -1564,3 +1566,312 @@ count as added clock sinks although their clock pins are tied low; the
 table is generated with the insertion. The goals bound the cells added at
 792 (44 groups of 18), the cells removed, moved and resized at 0, and the
 nets rerouted at 88 (twice the 44 tie nets).
+
+Release 1.4: CLIP_BINS stops at 0xFFFF
+--------------------------------------
+
+Software on the DFE SoC reads CLIP_BINS to decide when to lower the scale
+of the kernel weights. In releases 1.1 to 1.3 the count wraps at 16 bits.
+Under weight set C every bin of a cancelled symbol clips and adds 792, so
+the count wraps after 83 such symbols, about 0.74 ms at the shortest
+symbol's cadence, and software that reads it less often can find a small count after
+heavy clipping. Release 1.4 makes the count stop at 0xFFFF and sets
+INFO.REV to 2.
+
+Release 1.3 is the production base of the 1.125 GHz part and carries the
+spare cells, so release 1.4 is release 1.3's routed database with the fix
+wired from its spares in the metal layers alone. No cell is added, removed,
+resized or moved, fill included, and the scan chains and the clock tree
+stay as they are. Releases 1.0 to 1.3 are unchanged, and make still
+rebuilds their final DEFs to their recorded hashes. The 1.2 GHz grade has
+no spares and is not changed. What software sees is given in
+:doc:`interface` (Clipped-bin count, and Release 1.4).
+
+Function
+~~~~~~~~
+
+The core's count is the smaller of 0xFFFF and the number of clipped bins
+accepted on ul since the last reset of clk_core. Once it reaches 0xFFFF it
+holds there until clk_core is reset. What counts, when a bin joins the
+count, the status snapshot and the resets are as in release 1.1 (Clip
+flags and the count). A read of CLIP_BINS returns the count of the latest
+snapshot, and after a reset of clk_apb alone it reads 0 until the next
+snapshot brings the core's count. Nothing else changes.
+
+The counter adds the two accepted flags to its count every cycle, so its
+next state is S = count + accepted flags, and 0xFFFF - S is the room left
+for the beat that ul takes in that cycle. That beat's flags are cut to the
+room before they are registered:
+
+.. list-table:: Flags of a beat taken on ul
+   :header-rows: 1
+
+   * - Room, 0xFFFF - S
+     - Clipped bins of the beat
+     - Flags accepted
+   * - 2 or more
+     - any
+     - as sent
+   * - 1 (S = 0xFFFE)
+     - bin 0 or bin 1 alone
+     - as sent
+   * - 1 (S = 0xFFFE)
+     - both
+     - bin 0's only
+   * - 0 (S = 0xFFFF)
+     - any
+     - none
+
+For example, take a count of 0xFFFC with a beat of two clipped bins
+accepted in the cycle before, so that S is 0xFFFE. If ul takes another beat
+of two clipped bins now, only bin 0's flag is accepted, and the count goes
+to 0xFFFE and then to 0xFFFF, where it stays.
+
+Where the fix acts
+~~~~~~~~~~~~~~~~~~
+
+The accepted flags (``accepted_clip``) are registered from the port's flags
+(``port_clip``) when ul takes a beat, through the released AND3 cells
+``eco_204`` and ``eco_205``, which combine each flag with the handshake.
+The trim goes in front of their flag inputs. The room is the complement of
+S, so no subtractor is needed. It is below 2 exactly when count bits 15:2
+are all ones and S bit 1 is one, and it is 0 when S bit 0 is one as well.
+The trim reads these nets:
+
+.. list-table:: Nets that the trim reads
+   :header-rows: 1
+
+   * - Signal
+     - Read at
+     - Nets
+   * - count bits 15:2
+     - the outputs of their inverters ``eco_18`` to ``eco_26``, ``eco_43``,
+       ``eco_44``, ``eco_63``, ``eco_45`` and ``eco_64``, which drive only
+       the status snapshot and the last stage of each bit's next state
+     - bits 15:14 ``eco_net_186``, ``eco_net_63``; bits 13:10
+       ``eco_net_60``, ``eco_net_181``, ``eco_net_183``, ``eco_net_69``;
+       bits 9:6 ``eco_net_46``, ``eco_net_49``, ``eco_net_54``,
+       ``eco_net_57``; bits 5:2 ``eco_net_34``, ``eco_net_37``,
+       ``eco_net_40``, ``eco_net_43``
+   * - S[0], S[1]
+     - the D nets of count bits 0 and 1
+     - ``eco_net_203``, ``eco_net_139``
+   * - ``port_clip[0]``, ``port_clip[1]``
+     - the outputs of the inverters that feed the AND3 cells
+     - ``eco_net_204``, ``eco_net_206``
+
+The fix leaves ul_tready's net, ``accepted_clip``, the count registers' QN
+outputs and the carry chain alone. ul_tready's path into the accepted flags
+and the output stage's spare entry, and the counter's ripple, are among the
+block's closest clk_core paths, and a metal-only fix can size or buffer
+nothing to win back what a branch on them costs. A first layout of run r12
+read the count bits at the registers' QN outputs. Every QN also drives a
+side input of the ripple's OR2 chain, and the timer carries the worst input
+slope of each OR2 to its output, so the slower slope of each loaded QN
+travelled down the chain. Those branches cost the ripple from count bit 1
+4 ps at SS (16.5 to 12.5 ps in the layout tool's timing). Read at the
+inverters instead, the counter's worst setup at SS in the layout tool is
+14.8 ps, against release 1.3's 16.5 ps on the same path (from count bit 0),
+and the worst path through the new gates has 120 ps of setup on placement
+estimates.
+
+Each new wire was priced on placement estimates before routing. A
+NOR4xp25 driving a 50 um wire took 300 ps at SS, so the weak four-input
+gates of a group drive only short wires. A partial term leaves its group
+through an OR2, or is combined in the group that holds the last gates.
+``eco_204`` and ``eco_205`` keep their ul_tready input, and only their flag
+input (B) moves to the trimmed net. The adder is the released one.
+
+Synthesis folded INFO.REV into the register read logic as constants
+(Using a spare, under Release 1.3). Going from 1 to 2 clears read bit 8 and sets read bit 9
+when register 10 (INFO, paddr[5:2] = 1010) is read. The A2 input of
+``eco_216``, which carries bit 8's read value, moves to the AND2 of that
+value with a NAND4 of the INFO decode. The D input of
+``u_regs.prdata_q[9]`` moves to an AO21 whose B input is its old D and
+whose AND term combines two gates: an AND4 of the read's load enable
+(``eco_net_76``), the inverse of the APB reset (``net2002``), paddr[5] and
+paddr[3], and a NOR2 of paddr[4] and paddr[2].
+
+.. list-table:: Spares used
+   :header-rows: 1
+
+   * - Group
+     - Role
+     - Output net
+     - Function
+   * - g40
+     - ``nand4``
+     - ``sat_not_ones_13_10``
+     - count bits 13:10 not all ones
+   * - g40
+     - ``nand2``
+     - ``sat_not_ones_15_14``
+     - count bits 15:14 not all ones
+   * - g40
+     - ``or2``
+     - ``sat_not_ones_15_10``
+     - count bits 15:10 not all ones
+   * - g11
+     - ``nand4``
+     - ``sat_not_ones_5_2``
+     - count bits 5:2 not all ones
+   * - g11
+     - ``and4``
+     - ``sat_ones_9_6``
+     - count bits 9:6 all ones
+   * - g11
+     - ``nand2``
+     - ``sat_not_ones_9_6_sum1``
+     - not (count bits 9:6 all ones and S[1])
+   * - g11
+     - ``or4``
+     - ``sat_room_2``
+     - room at least 2; its fourth input stays on the tie net, so it acts
+       as an OR3
+   * - g11
+     - ``inv1``
+     - ``sat_sum0_n``
+     - not S[0]
+   * - g11
+     - ``oa21``
+     - ``sat_clip0``
+     - trimmed flag of bin 0: flag 0 and (room at least 2 or not S[0])
+   * - g11
+     - ``nor2``
+     - ``sat_sum0_clip0_n``
+     - not (S[0] or flag 0)
+   * - g11
+     - ``or2``
+     - ``sat_keep1``
+     - bin 1 may pass: room at least 2 or not (S[0] or flag 0)
+   * - g11
+     - ``and2``
+     - ``sat_clip1``
+     - trimmed flag of bin 1: flag 1 and bin 1 may pass
+   * - g24
+     - ``nand4``
+     - ``sat_info_n``
+     - not INFO (paddr[5:2] other than 1010)
+   * - g24
+     - ``and2``
+     - ``sat_read8``
+     - read bit 8: its read value and not INFO
+   * - g24
+     - ``and4``
+     - ``sat_read_info_high``
+     - load of a read, out of reset, paddr[5] and paddr[3]
+   * - g24
+     - ``nor2``
+     - ``sat_info_low``
+     - paddr[4] and paddr[2] low
+   * - g24
+     - ``ao21``
+     - ``sat_read9``
+     - read bit 9: the two terms above, or the old D
+
+Each group sits close to what it reads. g11 is about 5 um from
+the inverters of count bits 9:2 and 11 um from the AND3 cells, g40 is 1 to
+2 um from the inverters of bits 15:10, and g24 is 3 um from the read data
+registers. The fix uses 17 spares in these three groups, and the other 41
+groups stay complete.
+
+Edit list and patch
+~~~~~~~~~~~~~~~~~~~
+
+The fix is two files in ``eco/``. The edit list ``eco/clip_sat.tsv`` is the
+input of the metal-only stage (Metal-only ECO stage, under Release 1.3). It
+makes 17 new nets and touches 48 nets in all. The patch
+``eco/clip_sat.patch`` is applied after release 1.1's patch to the copy
+that ``make sat-src`` writes under ``build/sat/src``. The synthesis of that
+copy (``make sat-synth``) is the reference for equivalence and sign-off and
+is never laid out.
+
+The patched RTL states the trim as 16-bit arithmetic on the room:
+room = 0xFFFF - count - accepted flags, the port's flags are cut to at
+most the room, and bin 0's flag is kept when one is cut. The adder is
+unchanged. S can be 0xFFFE or 0xFFFF only when count bits 15:2 are all
+ones, so this equals the gate form above in every state, reachable or not,
+and equivalence pairs every register with the same next-state function.
+The edit list's netlist was proved equal to the patched RTL before routing
+(``make sat-dry-equiv``).
+
+Masks
+~~~~~
+
+The layers that the fix changes are the masks that the SoC orders again.
+``make sat-layers`` compares release 1.4's GDS with release 1.3's, layer by
+layer and shape by shape. In run r12, M2 to M7 and V1 to V6 change
+(12 layers), and M1 and every layer below it are unchanged. The router
+starts at M2 and reaches the cells' M1 pins through V1, so M1 itself does
+not need to change.
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+Release 1.4 is built in ``build/sat``, from release 1.3's final database,
+by the targets below. Each works from the one before it.
+
+.. list-table:: Release 1.4 targets
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - What it does
+   * - ``sat-src``
+     - Applies release 1.1's patch and then release 1.4's to a copy of the
+       released sources.
+   * - ``sat-synth``
+     - Synthesizes the patched copy with the release's script, constraints
+       and settings.
+   * - ``sat-dry``, ``sat-dry-equiv``
+     - Makes the edits on release 1.3's database without routing, prices
+       each tapped driver on placement estimates, and proves the edited
+       netlist equal to the patched RTL.
+   * - ``sat-final``
+     - Runs the metal-only stage on release 1.3's final database. It
+       reroutes the touched nets and lists every neighbour that the router
+       lays again.
+   * - ``sat-gds``, ``sat-layers``
+     - Writes the GDS and compares it with release 1.3's, layer by layer.
+   * - ``sat-report``
+     - Runs the spare report with the edit list.
+   * - ``sat-counter-timing``
+     - Times the counter's paths, ul_tready's and those through every net
+       that the router laid again, on release 1.3 and on release 1.4.
+   * - ``sat-equiv``
+     - Proves release 1.4's final netlist equal to the patched RTL.
+   * - ``sat-checks``
+     - Runs the floorplan check, the clock report, the cell mix, the scan
+       shift simulation with release 1.1's chain table, the four-state
+       reset simulation, the spare report, the layer compare and the
+       counter timing on release 1.4's database.
+   * - ``sat-signoff``
+     - Runs ``sat-checks`` and then sign-off with release 1.4's own
+       configuration.
+
+With the edit list, the spare report holds the tie rule for the unused
+spares only and checks every used pin against the list. A used spare
+counts as gone, so its group is no longer complete, and the reach of each
+role is given beside release 1.3's figures. On a copy with one inner group
+removed (the planted fault sat_spare_group_removed) the report fails its
+coverage item.
+
+The bench's clipping phase takes the count past 65,535, so its check that
+the count never wrapped becomes a check that it stopped at 0xFFFF. Directed
+cases bring the count to 0xFFFF by a beat of one and by a beat of two
+clipped bins, at S = 0xFFFE and at S = 0xFFFF, with ul_tready low at that
+moment, each with its cover point, and a reset of clk_core then starts the
+count again from 0. Every read of INFO expects REV 2. The bench must fail
+three planted copies of the patched RTL: release 1.3's wrapping counter, a
+trim that stops at 0xFFFE, and REV left at 1.
+
+Release 1.4 has its own sign-off configuration (``signoff/sic_sat.toml``).
+It includes the locked limits and keeps release 1.3's modes, macros and
+crossings. Its design is release 1.4's patched copy and its synthesized
+netlist that copy's synthesis. Its [frozen] table starts from release 1.3's
+final DEF and keeps the ports, pins, pin order, outline, placement, the
+clock tree and the base layers, with no exceptions. The goals allow no
+cell added, removed, resized or moved, and at most 96 nets rerouted, twice
+the 48 that the edit list touches, to leave room for the neighbours that
+the router lays again. Run r12's figures, the re-laid neighbours among
+them, are in its run record.
