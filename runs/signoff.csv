@@ -50,6 +50,23 @@ sic_clip,setup_slack_ns,0.019598
 sic_clip,synth_cells,50707
 sic_clip,timed_endpoints,43788
 sic_clip,wire_length_um,406901
+sic_sat,bench_latency_cycles,13516
+sic_sat,bench_power_from_ns,20701
+sic_sat,bench_power_to_ns,77315
+sic_sat,bench_symbol_cycles,7964
+sic_sat,cell_area_um2,8850.56
+sic_sat,core_area_um2,43309
+sic_sat,die_area_um2,44231.6
+sic_sat,excepted_endpoints,508
+sic_sat,exceptions,15
+sic_sat,hold_slack_ns,0.00994
+sic_sat,max_delays_ns,0.888889
+sic_sat,period_ns,0.888889
+sic_sat,power_mw,72.7638
+sic_sat,setup_slack_ns,0.017966
+sic_sat,synth_cells,50532
+sic_sat,timed_endpoints,43788
+sic_sat,wire_length_um,407693
 sic_spare,bench_latency_cycles,13516
 sic_spare,bench_power_from_ns,20701
 sic_spare,bench_power_to_ns,77315
