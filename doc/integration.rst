@@ -172,6 +172,14 @@ its LEF is release 1.3's byte for byte (``make sat-handoff`` writes its
 views into ``build/views_sat`` and compares the LEF). Release 1.1's chains
 and pattern set apply unchanged, since no flop was added or used.
 
+Timing, power and test are release 1.3's within the noise of routing
+(run r12). Setup slack in func at SS is +18.0 ps against +18.8 ps, on the
+same path (ul_tready into the output stage's spare entry), hold at FF is
++9.9 ps as before, the clock arrivals and every scheduled offset are
+release 1.3's to 0.2 ps, and the workload power (72.76 mW) and static drop
+(1.58% on VDD, 1.22% on VSS) are unchanged. In shift mode the worst setup
+at SS, +3,541 ps, is now a path through the INFO read logic of the fix.
+
 The masks that the SoC orders again are the routing layers and vias that
 the fix touched, listed below from the layer compare of run r12 (``make
 sat-layers``). M1 and every layer below it are release 1.3's. The skew
