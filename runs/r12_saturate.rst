@@ -26,7 +26,11 @@ The router's own commands that the stages named (``check_wiring``,
 9e7507a and 13d1f5e). The first rebuild after that commit, in this run's
 build folder, remade every back-end stage of releases 1.0, 1.1 and 1.3
 (the grade was not due), and all three final DEFs came out equal to
-``runs/released_defs.sha256``. The metal-only stage now refuses an edit of
+``runs/released_defs.sha256``. A fresh clone of commit 13d1f5e with no
+build then ran ``make signoff`` in 7,696 s: releases 1.0, 1.1, 1.2 and 1.3
+ended ``SIGNOFF PASS`` (30, 30, 31 and 31 passed) and all four final DEFs
+matched their hashes (``runs/r12_refactor_clone_report.txt``), so the
+change is neutral. The metal-only stage now refuses an edit of
 any pin of a spare flop, and ``make metal-refusal`` saw it refuse
 ``tests/cases/metal_eco/spare_flop_pin.tsv`` with nothing written.
 
@@ -284,6 +288,12 @@ The whole sign-off with ``--record`` (``runs/r12_signoff_report.txt``)::
     PASS  goals        9 of 9 items passed, 0 s
     PASS  faults       7 of 7 items passed, 168 s
     SIGNOFF PASS sic_sat: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The release run that followed on the same database
+(``runs/r12_release_report.txt``, 28 minutes)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sic_sat: 31 passed; not applicable: antenna, rebuilt, levels
 
 Mutants and coverage were measured on the patched copy: 30 of 30 and 20
 of 20 mutants caught, 99.70% of lines and 99.35% of branches. The seven
