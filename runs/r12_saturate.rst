@@ -314,6 +314,22 @@ apb_prdata[8] (``tools/logs/r12_sat_equiv.txt``). ``make sat-handoff``
 wrote the views into ``build/views_sat``; the abstract and LEF checks
 passed, and the LEF is release 1.3's byte for byte.
 
+A fresh clone
+-------------
+
+A fresh clone of commit 134643f, with no build, ran ``make signoff
+THREADS=8`` in 9,054 s (``runs/r12_clone_report.txt``)::
+
+    SIGNOFF PASS sic: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS sic_clip: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS sic_1200: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sic_spare: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS sic_sat: 31 passed; not applicable: antenna, rebuilt, levels
+    build/sat/final.def: OK
+
+Every release's own checks passed, and all five final DEFs matched
+``runs/released_defs.sha256``.
+
 What failed or went unchecked
 -----------------------------
 

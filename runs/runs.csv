@@ -33,3 +33,4 @@ r11-clone,2026-12-24,e388e83,signoff,18.8,0,3546.4,9.9,0,0,8850.6,"fresh clone o
 r12,2026-12-24,fcfa7e3,signoff,18.0,0,3541.4,9.9,0,0,8850.6,"release 1.4: CLIP_BINS stops at 0xFFFF and INFO.REV = 2 by 17 spares of g40, g11 and g24 wired in metal on release 1.3 (eco/clip_sat.tsv), no cell added, removed, resized or moved, 48 edited nets and 2 neighbours rerouted; edit list's netlist EQUIVALENT before routing and the final netlist after; layers M2-M7 and V1-V6 changed, M1 and below unchanged; spare report passed; own checks passed; --record SIGNOFF PASS sic_sat 30 passed, faults 7 of 7; a first list that tapped the count registers' QN slowed the ripple 4 ps in the layout tool and was dropped"
 r12-tools,2026-12-24,13d1f5e,signoff,18.8,0,3546.4,9.9,0,0,8850.6,"fresh clone of 13d1f5e (router commands behind procedures of tools/layout_route.tcl), no build, make signoff THREADS=8 in 7,696 s: SIGNOFF PASS sic 30, sic_clip 30, sic_1200 31, sic_spare 31 passed, all four final DEFs equal to runs/released_defs.sha256; the figures here are release 1.3's"
 r12-release,2026-12-24,134643f,signoff,18.0,0,3541.4,9.9,0,0,8850.6,"release run (--release) of sic_sat on the r12 database: SIGNOFF PASS, 31 passed, record 19 of 19, goals 9 of 9, faults 7 of 7, nothing open; views in build/views_sat, LEF equal to release 1.3's"
+r12-clone,2026-12-24,134643f,signoff,18.0,0,3541.4,9.9,0,0,8850.6,"fresh clone of 134643f, no build, make signoff THREADS=8 in 9,054 s: SIGNOFF PASS sic 30, sic_clip 30, sic_1200 31, sic_spare 31, sic_sat 31 passed, own checks passed, all five final DEFs equal to runs/released_defs.sha256; the figures here are release 1.4's"
