@@ -151,3 +151,4 @@ include flow/grade_1200.mk
 include flow/eco_spare.mk
 include flow/eco_metal.mk
 include flow/eco_sat.mk
+include flow/dense.mk
