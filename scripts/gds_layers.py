@@ -12,6 +12,8 @@ from collections import Counter
 
 import klayout.db as db
 
+from edit_list import EditListError, read_edits
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
 # M1 may change only this close to an edited pin (um). A new V1 on a pin
@@ -56,19 +58,7 @@ def layer_names():
 # Windows around the edited pins
 
 def edited_pins(path):
-    pins = []
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            line = line.rstrip("\r\n")
-            if not line.strip() or line.lstrip().startswith("#"):
-                continue
-            fields = line.split("\t")
-            if len(fields) != 4 or fields[0] not in ("new_net", "join", "move"):
-                raise CheckError(f"{path} line {number} is not an edit: {line}")
-            pins.append((fields[2], fields[3]) if fields[0] == "new_net" else (fields[1], fields[2]))
-    if not pins:
-        raise CheckError(f"{path} holds no edit")
-    return pins
+    return [(edit.instance, edit.pin) for edit in read_edits(path)]
 
 
 def placements(def_file, names):
@@ -291,7 +281,7 @@ def main():
     args = parser.parse_args()
     try:
         return run(args)
-    except (CheckError, OSError, RuntimeError) as error:
+    except (CheckError, EditListError, OSError, RuntimeError) as error:
         print(f"FAIL gds_layers: {error}")
         return 2
 

@@ -9,6 +9,7 @@ import sys
 
 import numpy
 
+from edit_list import EditListError, read_edits
 from thumbnail import read_ppm
 
 PIXELS_PER_UM = 10
@@ -46,18 +47,11 @@ def read_groups(path):
 
 def used_spares(path):
     """Spare cells that an edit list names (new_net drivers, joined and moved pins)."""
-    used = set()
-    with open(path) as stream:
-        for line in stream:
-            fields = line.rstrip("\r\n").split("\t")
-            if not line.strip() or line.lstrip().startswith("#"):
-                continue
-            if len(fields) != 4:
-                sys.exit(f"mark_spares: {path} has a line that is not an edit: {line.strip()}")
-            instance = fields[2] if fields[0] == "new_net" else fields[1]
-            if instance.startswith("spare_cell_"):
-                used.add(instance)
-    return used
+    try:
+        edits = read_edits(path)
+    except EditListError as error:
+        sys.exit(f"mark_spares: {error}")
+    return {edit.instance for edit in edits if edit.instance.startswith("spare_cell_")}
 
 
 def main():

@@ -8,26 +8,10 @@ import csv
 import re
 import sys
 
+from edit_list import EditListError, read_edits
 from spare_table import read_mix, table
 
 COMPONENT = re.compile(r"^\s*-\s+spare_cell_(g\d+)_(\w+)\s+(\S+)\s", re.M)
-
-
-def read_edits(path):
-    """Spare cell, pin and net of every edit line that names a spare."""
-    uses = []
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            line = line.rstrip("\r\n")
-            if not line.strip() or line.lstrip().startswith("#"):
-                continue
-            fields = line.split("\t")
-            if len(fields) != 4 or fields[0] not in ("new_net", "join", "move"):
-                sys.exit(f"sat_table: {path} line {number} is not an edit: {line}")
-            kind = fields[0]
-            instance, pin, net = (fields[2], fields[3], fields[1]) if kind == "new_net" else fields[1:4]
-            uses.append((kind, instance, pin, net))
-    return uses
 
 
 def read_layers(path):
@@ -57,14 +41,18 @@ def main():
 
     # Spares used, each with the nets on its pins
     used = collections.OrderedDict()
-    for kind, instance, pin, net in read_edits(args.edits):
-        match = re.fullmatch(r"spare_cell_(g\d+)_(\w+)", instance)
+    try:
+        edits = read_edits(args.edits)
+    except EditListError as error:
+        sys.exit(f"sat_table: {error}")
+    for edit in edits:
+        match = re.fullmatch(r"spare_cell_(g\d+)_(\w+)", edit.instance)
         if not match:
             continue
         key = (match.group(1), match.group(2))
         if key not in placed or placed[key] != mix.get(key[1]):
-            sys.exit(f"sat_table: {instance} is not a spare of {args.def_file}")
-        used.setdefault(key, []).append(f"{pin} ``{net}``")
+            sys.exit(f"sat_table: {edit.instance} is not a spare of {args.def_file}")
+        used.setdefault(key, []).append(f"{edit.pin} ``{edit.net}``")
     if not used:
         sys.exit(f"sat_table: {args.edits} uses no spare cell")
 

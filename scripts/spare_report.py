@@ -10,6 +10,8 @@ import re
 import sys
 import traceback
 
+from edit_list import EditListError, read_edits
+
 FILL_PREFIXES = ("DECAP", "FILLER")
 TAP_PREFIXES = ("TAPCELL",)
 REGISTER_PREFIXES = ("SDF", "DFF", "DHL", "DLL", "ASYNC")
@@ -29,7 +31,6 @@ SHOWN = 5
 LONGEST_CLOCK_PATH = 200
 REGISTER_BUCKET = 10.0
 TIE_MARGIN = 8
-EDIT_KINDS = ("new_net", "join", "move")
 
 SKIPPED_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "HISTORY",
                       "DIEAREA", "ROW", "TRACKS", "GCELLGRID"}
@@ -550,32 +551,6 @@ def find_groups(design, settings):
     return [groups[key] for key in sorted(groups)], strays
 
 
-# Edit list of a metal-only fix: new_net NET INST PIN, join INST PIN NET,
-# move INST PIN NET, tab-separated
-
-Edit = collections.namedtuple("Edit", "line kind instance pin net")
-
-
-def read_edits(path):
-    edits = []
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            line = line.rstrip("\r\n")
-            if not line.strip() or line.lstrip().startswith("#"):
-                continue
-            fields = line.split("\t")
-            if len(fields) != 4 or fields[0] not in EDIT_KINDS or "" in fields:
-                raise ReportError(f"{path}:{number}: not a tab-separated edit: {line}")
-            if fields[0] == "new_net":
-                net, instance, pin = fields[1:]
-            else:
-                instance, pin, net = fields[1:]
-            edits.append(Edit(number, fields[0], plain(instance), pin, plain(net)))
-    if not edits:
-        raise ReportError(f"{path} holds no edit")
-    return edits
-
-
 def mark_used(groups, edits):
     """A group with a cell that the edit list names is no longer complete."""
     named = {edit.instance for edit in edits}
@@ -1084,7 +1059,7 @@ def main():
             report_near_critical(report, design, settings, groups, arguments.near_critical)
         report_read_logic(report, design, settings, groups, arguments.read_logic_registers)
         status = 1 if report.failed else 0
-    except (ReportError, OSError) as error:
+    except (ReportError, EditListError, OSError) as error:
         report.lines.append(f"spare_report: error: {error}")
         print(report.lines[-1], file=sys.stderr)
         status = 2

@@ -6,6 +6,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import edit_list
 import spare_report
 
 
@@ -88,12 +89,12 @@ def main():
     try:
         settings = spare_report.read_settings(arguments.settings)
         design = spare_report.Design(arguments.def_file, spare_report.read_lef(arguments.lef_dir))
-        edits = spare_report.read_edits(arguments.edits) if arguments.edits else None
+        edits = edit_list.read_edits(arguments.edits) if arguments.edits else None
         group, beyond = choose_group(design, settings, edits)
         names = {cell.name for cell in group.cells.values()}
         net = f"{settings.prefix}g{group.number}_{spare_report.TIE_NET_SUFFIX}"
         rewrite(arguments.def_file, names, net)
-    except (spare_report.ReportError, OSError) as error:
+    except (spare_report.ReportError, edit_list.EditListError, OSError) as error:
         print(f"spare_group_removed: error: {error}", file=sys.stderr)
         return 2
     print(f"spare_group_removed: {group.id} at ({group.x:.2f}, {group.y:.2f}) removed with {len(names)} cells "
