@@ -9,7 +9,10 @@
 
 ifndef DENSE_NESTED
 .PHONY: dense-src dense-model-tests dense-work dense-synth dense-place dense-timing dense-congestion dense-path-classes \
-        dense-picture-units dense-global-route dense-final dense-spare dense-gds
+        dense-picture-units dense-global-route dense-final dense-spare dense-gds dense-check-floorplan dense-check-placed \
+        dense-ring-reach dense-clock-report dense-cell-mix dense-scan-sim dense-reset-sim dense-spare-report dense-checks \
+        dense-equiv dense-equiv-final dense-early dense-power-sources dense-pin-table dense-skew-schedule dense-handoff \
+        dense-picture dense-integration-tables dense-signoff dense-signoff-timing
 
 DENSE_BUILD    := build/dense
 DENSE_SRC      := $(DENSE_BUILD)/src
@@ -51,6 +54,7 @@ dense-work: $(DENSE_DESIGN)
 	@for entry in Makefile build constraints doc eco model models rtl scripts tb tests; do \
 	  ln -sfn $(CURDIR)/$$entry $(DENSE_WORK)/$$entry; done
 	@ln -sfn $(CURDIR)/$(DENSE_DESIGN) $(DENSE_WORK)/design.json
+	@ln -sfn $(CURDIR)/$(DENSE_FILES) $(DENSE_WORK)/flow/dense
 	@for file in flow/*.tcl flow/*.mk flow/*.py flow/eco_clip flow/eco_spare flow/settings/*.tcl tools/*; do \
 	  ln -sfn $(CURDIR)/$$file $(DENSE_WORK)/$$file; done
 	@for file in $(DENSE_FILES)/*.tcl; do [ -e "$$file" ] || continue; \
@@ -96,4 +100,112 @@ dense-picture-units: dense-place
 	$(if $(RUN),,$(error dense-picture-units: give the run that made the build, e.g. RUN=r13))
 	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(DENSE_BUILD)/detail_place.def doc/placement_units_dense.png \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --title "run $(RUN), detailed placement"
+
+# The project's own checks on the derivative's database, as it stands: make
+# is told to hold the databases (-o), so that a check never rebuilds them
+DENSE_HELD := -o $(DENSE_NETLIST) -o $(DENSE_BUILD)/synth.sig -o $(DENSE_BUILD)/detail_place.odb \
+	-o $(DENSE_BUILD)/final.odb -o $(DENSE_SPARE)/final.odb -o $(DENSE_SPARE)/final.gds
+DENSE_CHECK_DEF ?= $(DENSE_SPARE)/final.def
+dense-check-floorplan: dense-work
+	@$(DENSE_MAKE) $(DENSE_HELD) CHECK_DEF=$(DENSE_CHECK_DEF) check-floorplan
+dense-check-placed: dense-place
+	@$(DENSE_MAKE) $(DENSE_HELD) CHECK_DEF=$(DENSE_BUILD)/detail_place.def check-floorplan
+
+# Ring read reach of the placed design: every bank's read data within the
+# plan's bound of the window register
+dense-ring-reach: dense-place
+	@mkdir -p $(DENSE_REPORTS)
+	@cd $(DENSE_WORK) && RING_REACH_DEF=$(DENSE_BUILD)/detail_place.def $(LAYOUT) scripts/ring_reach.tcl \
+	  > $(CURDIR)/$(DENSE_REPORTS)/ring_reach.log 2>&1; status=$$?; \
+	grep -h "ring_reach" $(CURDIR)/$(DENSE_REPORTS)/ring_reach.log; exit $$status
+
+# The project's own checks on release 2.0's database. The scan chains are
+# the derivative's own; the clock report takes its placed paths.
+DENSE_SPARE_MAKE = $(DENSE_MAKE) $(DENSE_HELD) BUILD=$(DENSE_SPARE)
+dense-clock-report: dense-work
+	@rm -rf $(DENSE_SPARE)/reports/clock
+	@cp $(DENSE_BUILD)/detail_place.odb $(DENSE_SPARE)/detail_place.odb
+	@$(DENSE_SPARE_MAKE) -o $(DENSE_SPARE)/detail_place.odb CLOCK_REPORT_RUN=$(CLOCK_REPORT_RUN) clock-report
+dense-cell-mix: dense-work
+	@$(DENSE_SPARE_MAKE) cell-mix
+dense-scan-sim: dense-work
+	@rm -rf $(DENSE_SPARE)/simchecks/scan
+	@$(DENSE_SPARE_MAKE) -o $(DENSE_SPARE)/detail_place.odb SIM_BUILD=$(DENSE_SPARE)/simchecks \
+	  SCAN_NETLIST=$(DENSE_SPARE)/final_cells.v SCAN_CHAINS=$(DENSE_BUILD)/scan_chains.tsv scan-sim
+dense-reset-sim: dense-work
+	@rm -rf $(DENSE_BUILD)/simchecks/reset
+	@$(DENSE_MAKE) $(DENSE_HELD) reset-sim
+
+# The spare report of the derivative's groups
+DENSE_SPARE_REPORT := $(DENSE_SPARE)/reports/spare_report.txt
+DENSE_SPARE_DEF    ?= $(DENSE_SPARE)/final.def
+dense-spare-report: scripts/spare_report.py flow/settings/eco_spare.tcl
+	@mkdir -p $(dir $(DENSE_SPARE_REPORT))
+	@python3 scripts/spare_report.py --def $(DENSE_SPARE_DEF) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	  --settings flow/settings/eco_spare.tcl --near-critical $(DENSE_SPARE)/near_critical.txt --output $(DENSE_SPARE_REPORT)
+
+dense-checks: dense-work
+	@status=0; \
+	$(MAKE) --no-print-directory dense-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory dense-ring-reach || status=1; \
+	$(MAKE) --no-print-directory dense-clock-report || status=1; \
+	$(MAKE) --no-print-directory dense-cell-mix || status=1; \
+	$(MAKE) --no-print-directory dense-scan-sim || status=1; \
+	$(MAKE) --no-print-directory dense-reset-sim || status=1; \
+	$(MAKE) --no-print-directory dense-spare-report || status=1; \
+	exit $$status
+
+# Equivalence: the placed netlist (as CI runs it) and release 2.0's final
+# netlist, scan held off, against the derivative's RTL
+dense-equiv: dense-place
+	@$(DENSE_MAKE) equiv
+dense-equiv-final: dense-work
+	$(EQUIV) $(DENSE_SPARE)/final_cells.v $(DENSE_BUILD)/synth/stages $(DENSE_SPARE)/equiv $(LANES) $(DENSE_RTL)
+
+# Constraints, taps and placement on the placed design, as CI runs them
+dense-early: dense-place
+	signoff run signoff/sic_dense.toml -j $(THREADS) --early $(DENSE_BUILD)/detail_place.def --out $(DENSE_SIGNOFF)_early
+
+# The derivative's supply feed points (writes signoff/power_dense.toml)
+dense-power-sources: dense-work
+	@$(DENSE_MAKE) $(DENSE_HELD) power-sources
+
+# Pins of release 1.x, whose order the derivative keeps (writes
+# flow/dense/pins_release1.tsv from release 1.0's final DEF)
+dense-pin-table: $(BUILD)/final.odb scripts/pin_table.py
+	python3 scripts/pin_table.py $(BUILD)/final.def --source "release 1.0's final DEF, whose pins releases 1.1 to 1.4 keep" \
+	  --output $(DENSE_FILES)/pins_release1.tsv
+
+# Hand-off views of release 2.0, in a folder of their own, with its skew schedule
+dense-skew-schedule: dense-clock-report
+	cp $(DENSE_SPARE)/reports/skew_schedule.csv $(DENSE_SCHEDULE)
+dense-handoff: dense-work
+	@$(DENSE_SPARE_MAKE) VIEWS=$(DENSE_VIEWS) check-abstract
+	cp $(DENSE_SCHEDULE) $(DENSE_VIEWS)/skew_schedule.csv
+
+# The routed layout with its spare groups marked (doc/layout_dense.png is
+# this target's output)
+dense-picture: dense-work flow/picture.tcl scripts/thumbnail.py scripts/mark_spares.py
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(DENSE_SPARE)/final.def PICTURE_PNG=$(DENSE_SPARE)/final_full.ppm \
+	$(OPENROAD) flow/picture.tcl > $(DENSE_SPARE)/doc_picture.log 2>&1
+	@python3 scripts/mark_spares.py $(DENSE_SPARE)/final_full.ppm $(DENSE_SPARE)/final.def $(DENSE_SPARE)/final_marked.ppm
+	@python3 scripts/thumbnail.py $(DENSE_SPARE)/final_marked.ppm doc/layout_dense.png 4
+
+# The integration notes' table of the derivative's spare groups
+dense-integration-tables: scripts/spare_table.py
+	$(if $(RUN),,$(error dense-integration-tables: give the run that made the build, e.g. RUN=r13))
+	python3 scripts/spare_table.py --def $(DENSE_SPARE)/final.def --groups $(DENSE_SPARE)/spare_groups.tsv \
+	  --settings flow/settings/eco_spare.tcl --run $(RUN) --output doc/integration_dense_spares.rst
+
+# Release 2.0's final DEF joins the released hashes once recorded
+release-hashes: dense-gds
+
+# Sign-off of release 2.0, in a folder of its own
+dense-signoff: dense-gds
+	@status=0; \
+	$(MAKE) --no-print-directory dense-checks || status=1; \
+	signoff run signoff/sic_dense.toml -j $(THREADS) --out $(DENSE_SIGNOFF) || status=1; \
+	exit $$status
+dense-signoff-timing: dense-gds
+	signoff run signoff/sic_dense.toml -j $(THREADS) --only slack,electrical --out $(DENSE_SIGNOFF)_timing
 endif

@@ -1,0 +1,44 @@
+# Window register region, port buffers and global placement
+
+source flow/stage.tcl
+load_stage scan_swap $sdc_func
+
+# The window register bits go into the hub column under ring bank 2, so that
+# every bank's read data reaches it within the plan's bound
+set block [ord::get_db_block]
+set bank0 [[find_macro [lindex $ring_banks 0]] getBBox]
+set bank1 [[find_macro [lindex $ring_banks 1]] getBBox]
+set bank2 [[find_macro [lindex $ring_banks 2]] getBBox]
+set halo [um $macro_halo]
+set region [odb::dbRegion_create $block window_register]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {[$bank0 xMax] + $halo}] [expr {[$bank2 yMin] - $halo - [um $window_register_height]}] \
+    [expr {[$bank1 xMin] - $halo}] [expr {[$bank2 yMin] - $halo}]
+set members 0
+foreach inst [$block getInsts] {
+    if {[regexp $window_register [$inst getName]]} {
+        $region addInst $inst
+        incr members
+    }
+}
+if {$members != 256} { error "global_place: $members window register bits, not 256" }
+set box [lindex [$region getBoundaries] 0]
+puts [format "global_place: window register region %.2f %.2f %.2f %.2f um, %d bits" \
+    [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]] $members]
+
+buffer_ports
+
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+estimate_parasitics -placement
+repair_design
+
+global_connect
+check_constraints
+check_supplies
+
+report_design_area
+report_wns
+report_tns
+
+save_stage global_place
