@@ -41,10 +41,16 @@ set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {abs($ratio - 1.5) <= 0.015}] [format "die %.2f x %.2f um, %.3f:1" [um [$die dx]] [um [$die dy]] $ratio]
 
-# Keep-out: the box of the plan, within a site and a row of snapping
-lassign $keepout_box left bottom right top
-set planned [list [expr {[$core xMin] + $left * [$core dx]}] [expr {[$core yMin] + $bottom * [$core dy]}] \
-                  [expr {[$core xMin] + $right * [$core dx]}] [expr {[$core yMin] + $top * [$core dy]}]]
+# Keep-out: the box of the plan, within a site and a row of snapping. A plan
+# that gives the monitor's own rectangle (um from the die's lower-left corner)
+# is held to it; otherwise the box is shares of the core.
+if {[info exists keepout_rectangle]} {
+    set planned [lmap value $keepout_rectangle { expr {$value * $units} }]
+} else {
+    lassign $keepout_box left bottom right top
+    set planned [list [expr {[$core xMin] + $left * [$core dx]}] [expr {[$core yMin] + $bottom * [$core dy]}] \
+                      [expr {[$core xMin] + $right * [$core dx]}] [expr {[$core yMin] + $top * [$core dy]}]]
+}
 set site [[lindex [$block getRows] 0] getSite]
 set blockages [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? [continue] : [box_of $blockage]} }]
 set keepout ""
@@ -61,7 +67,17 @@ if {$keepout eq ""} { set keepout $planned }
 
 set keepout_area [expr {[um [expr {[lindex $keepout 2] - [lindex $keepout 0]}]] * [um [expr {[lindex $keepout 3] - [lindex $keepout 1]}]]}]
 set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
-result keepout_size [expr {abs($keepout_area / $die_area - 0.06) <= 0.005}] [format "%.0f um2, %.1f%% of the die" $keepout_area [expr {100 * $keepout_area / $die_area}]]
+if {[info exists keepout_rectangle]} {
+    # The blockage covers the whole rectangle, snapped outwards by less than a site or a row
+    lassign $planned px1 py1 px2 py2
+    lassign $keepout kx1 ky1 kx2 ky2
+    set covers [expr {$kx1 <= $px1 && $ky1 <= $py1 && $kx2 >= $px2 && $ky2 >= $py2}]
+    set planned_area [expr {[um [expr {$px2 - $px1}]] * [um [expr {$py2 - $py1}]]}]
+    result keepout_size $covers [format "%.0f um2, %.1f%% of the die, covering the monitor's %.1f x %.1f um (%.0f um2)" \
+        $keepout_area [expr {100 * $keepout_area / $die_area}] [um [expr {$px2 - $px1}]] [um [expr {$py2 - $py1}]] $planned_area]
+} else {
+    result keepout_size [expr {abs($keepout_area / $die_area - 0.06) <= 0.005}] [format "%.0f um2, %.1f%% of the die" $keepout_area [expr {100 * $keepout_area / $die_area}]]
+}
 
 set inside {}
 foreach inst [$block getInsts] {
@@ -138,19 +154,24 @@ result utilization [expr {abs($fill - $target_utilization) <= 0.015}] \
     [format "%.1f%% (cells %.0f um2, macros %.0f um2, free core %.0f um2), target %.0f%% within 1.5 points" \
         [expr {100 * $fill}] $cell_area $macro_area $free_area [expr {100 * $target_utilization}]]
 
-# Macros: orientation and edges of the plan, inside the core and apart
-set plan {}
-set first 1
-foreach {path orientation gap} $macro_south_row {
-    dict set plan $path [list $orientation [expr {$first ? {south west} : {south}}]]
-    set first 0
-}
-dict set plan $ring_bank2 {R0 north}
-foreach {path neighbours} $fifo_channels { dict set plan $path {R0 south} }
-set first 1
-foreach {path orientation gap} $east_column {
-    dict set plan $path [list $orientation [expr {$first ? {east north} : {east}}]]
-    set first 0
+# Macros: orientation and edges of the plan, inside the core and apart. A
+# plan may list them itself: {path {orientation edges}}.
+if {[info exists macro_plan]} {
+    set plan $macro_plan
+} else {
+    set plan {}
+    set first 1
+    foreach {path orientation gap} $macro_south_row {
+        dict set plan $path [list $orientation [expr {$first ? {south west} : {south}}]]
+        set first 0
+    }
+    dict set plan $ring_bank2 {R0 north}
+    foreach {path neighbours} $fifo_channels { dict set plan $path {R0 south} }
+    set first 1
+    foreach {path orientation gap} $east_column {
+        dict set plan $path [list $orientation [expr {$first ? {east north} : {east}}]]
+        set first 0
+    }
 }
 set flush_slack [expr {round(0.05 * $units)}]
 set macros {}
@@ -211,6 +232,41 @@ foreach term [$block getBTerms] {
     }
 }
 result pin_sides [expr {![llength $misplaced]}] "$checked ports, [llength $misplaced] off their edge or layer [lrange $misplaced 0 3]"
+
+# Pin order: where the plan gives a table of pins, each edge holds exactly
+# the table's pins of that edge, in the table's order along it
+if {[info exists pin_table]} {
+    set wanted {west {} south {} east {} north {}}
+    set source [open $pin_table]
+    foreach line [split [read $source] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign [split $line \t] name edge
+        dict lappend wanted $edge $name
+    }
+    close $source
+    set found {west {} south {} east {} north {}}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND} || ![llength [$term getBPins]]} continue
+        set box [[lindex [$term getBPins] 0] getBBox]
+        set distances [list west [$box xMin] east [expr {[$die xMax] - [$box xMax]}] \
+                            south [$box yMin] north [expr {[$die yMax] - [$box yMax]}]]
+        set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+        set along [expr {$edge in {west east} ? [$box yCenter] : [$box xCenter]}]
+        dict lappend found $edge [list $along [$term getName]]
+    }
+    set order_faults {}
+    foreach edge {west south east north} {
+        set names [lmap pair [lsort -index 0 -integer [dict get $found $edge]] { lindex $pair 1 }]
+        set want [dict get $wanted $edge]
+        if {$names eq $want} continue
+        for {set index 0} {$index < max([llength $names], [llength $want])} {incr index} {
+            if {[lindex $names $index] ne [lindex $want $index]} break
+        }
+        lappend order_faults "$edge from place $index: [lindex $names $index], planned [lindex $want $index]"
+    }
+    result pin_order [expr {![llength $order_faults]}] \
+        "[join [lmap edge {west south east north} { format "%s %d" $edge [llength [dict get $found $edge]] }] {, }] pins in the order of $pin_table[expr {[llength $order_faults] ? ": [join $order_faults {, }]" : ""}]"
+}
 
 # Routing layers against the specification's top layer
 set limit_text [read [open signoff/sic.limits.toml]]
