@@ -3,6 +3,7 @@
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include flow/one_make.mk
 
 BUILD      ?= build/flow
 SIGNOFF    ?= build/signoff
