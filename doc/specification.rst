@@ -18,7 +18,9 @@ follows this document bit for bit, and the RTL follows the model. Release
 Release 1.2 is release 1.1's RTL laid out again for clk_core at 1.2 GHz.
 Release 1.3 adds spare cells to release 1.1's layout, and release 1.4
 wires some of them in metal so that the clipped-bin count stops at 0xFFFF.
-The last four sections say what each of them changes.
+Release 2.0 lays release 1.4's function out anew in a smaller outline for
+the next version of the DFE SoC. The last five sections say what each of
+them changes.
 
 Symbol pipeline
 ---------------
@@ -1875,3 +1877,377 @@ cell added, removed, resized or moved, and at most 96 nets rerouted, twice
 the 48 that the edit list touches, to leave room for the neighbours that
 the router lays again. Run r12's figures, the re-laid neighbours among
 them, are in its run record.
+
+Release 2.0: the dense derivative
+---------------------------------
+
+The next version of the DFE SoC places its eight canceller instances in a
+tighter array, and its process-and-temperature monitor lies under the
+canceller's slot at another place. Release 2.0 is the canceller for that
+SoC. It has release 1.4's function, with CLIP_BINS stopping at 0xFFFF,
+sets INFO.REV to 3, and is laid out anew in every layer in the new slot.
+clk_core still runs at 1.125 GHz, and every limit of releases 1.0 to 1.4
+holds except the outline (``signoff/sic_dense.limits.toml``). Releases 1.0
+to 1.4 are unchanged. What software and the SoC see is given in
+:doc:`interface` (Release 2.0: the dense derivative).
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+The die is the slot, 224.748 x 149.85 um (4,162 sites by 555 rows). It is
+a 1.5:1 rectangle of 33,678 um2, 24% less than the 257.58 x 171.72 um of
+releases 1.0 to 1.4. The core keeps the 1.08 um margin, so it is
+222.588 x 147.69 um (32,874 um2, 547 rows of 4,122 sites). The SoC fixes
+the outline, not the cell count, so the limits lock the die area at 33,678
+to 33,679 um2 and the utilization is whatever the slot leaves (below).
+
+The keep-out is the monitor's own rectangle, at x = 130.4 to 193.0 um and
+y = 89.9 to 131.8 um from the die's lower-left corner (62.6 x 41.9 um,
+2,623 um2, 7.8% of the die). It holds no cells or macros, and no routing
+or power grid below M5. The floorplan snaps it outwards to whole sites and
+rows, so in run r13 the blockages cover 130.356 to 193.050 um by 89.640 to
+132.030 um (2,658 um2, 7.9% of the die). Note that the monitor is the same
+size as in releases 1.0 to 1.4 and the die is smaller. A keep-out taken as
+6% of this die would be only 55.0 x 36.7 um and would leave strips of the
+monitor open to cells and low metal (DD2 in :doc:`design_review`).
+
+Macros
+~~~~~~
+
+The macros keep the data flow of releases 1.0 to 1.4: the obs/ref buffers
+and the observation FIFO in the south-west, the ring around its hub with
+the receive FIFO in it, and the kernel and tap memories on the east edge
+facing the shaper. The macro stage (``flow/dense/macros.tcl``) finds each
+macro by instance and places it from the core edges and the keep-out, so
+the places below follow from the slot. Places are in um from the die's
+lower-left corner, as placed in run r13.
+
+.. list-table:: Macros of release 2.0
+   :header-rows: 1
+   :widths: 18 24 12 46
+
+   * - Macro
+     - Place (x1, y1 to x2, y2)
+     - Orientation
+     - Reason
+   * - obs/ref buffer 0
+     - 1.080, 1.104 to 17.800, 85.104
+     - MY (pins east)
+     - Flush south and west in the south-west corner, pins facing the
+       observation FIFO's channel.
+   * - observation FIFO
+     - 23.382, 7.584 to 31.742, 35.584
+     - R0 (pins west)
+     - Centred in the 19.57 um channel between the buffers and raised
+       6.48 um above the south core edge, so that the observation pins
+       open onto the channel below it.
+   * - obs/ref buffer 1
+     - 37.368, 1.104 to 54.088, 85.104
+     - R0 (pins west)
+     - Flush south, pins facing the channel, back to back with ring
+       bank 0 (1.1 um apart).
+   * - ring bank 0
+     - 55.188, 1.104 to 88.438, 85.104
+     - MY (pins east)
+     - Flush south, pins facing the hub, read data at the south end of
+       the pin edge.
+   * - receive FIFO
+     - 107.892, 1.104 to 116.252, 29.104
+     - R0 (pins west)
+     - Flush south, centred in the hub between banks 0 and 1, below the
+       window register.
+   * - ring bank 2
+     - 97.092, 64.752 to 130.342, 148.752
+     - R0 (pins west)
+     - Flush north in the hub's own column, its east side on the
+       keep-out's west edge, 8.64 um from bank 0. Its read data lie at the
+       south end of the pin edge, just above the window register.
+   * - ring bank 1
+     - 135.756, 1.104 to 169.006, 85.104
+     - R0 (pins west)
+     - Flush south, 5.4 um east of bank 2, pins facing the hub, read data
+       at the south end of the pin edge.
+   * - kernel memory
+     - 206.948, 106.752 to 223.668, 148.752
+     - R0 (pins west)
+     - Flush east and north in the north-east corner, pins facing the
+       shaper.
+   * - tap memory
+     - 215.308, 68.832 to 223.668, 102.432
+     - R0 (pins west)
+     - Flush east, 4.32 um below the kernel memory, pins facing the
+       shaper.
+
+The ring hub is 47.32 um wide from bank 0's east edge to bank 1's west
+edge (48.6 um in releases 1.0 to 1.4). Bank 2 is 33.25 um wide and 84 um
+high, so in the shorter die it reaches down to 64.75 um and shares the
+rows from there to 85.1 um with banks 0 and 1. It therefore stands inside
+the hub column, with a west channel of 8.64 um between bank 0's pins and
+its own and an east channel of 5.4 um in front of bank 1's pins (8.654 and
+5.414 um once the banks are on the site grid). The first
+placement had a west channel of 7.56 um and its tightest global-route area
+there, so the channel was widened to 8.64 um. A bank 2 in any other
+column would put bank 0 or bank 1 and a channel between the hub and its
+pins (DD1 in :doc:`design_review`). Below bank 2 the hub is open to logic
+down to the receive FIFO.
+
+The observation FIFO's channel is what the hub column leaves west of the
+keep-out, 19.57 um against 30 um in releases 1.0 to 1.4. Flush south, the
+8.36 um FIFO left less than 8 um of open edge beside it for the 39
+observation pins, and a first placement put those pins beside the hub,
+about 60 um away. Raised by 6.48 um, the FIFO leaves the south edge under
+it open, and the pins sit right below it.
+
+In the first placement of run r13 the estimator, which reads both
+buffers, lies north of them toward the west edge. The lanes fill the hub
+under bank 2 and the area east of bank 1 below the keep-out, and the
+shaper stands between the keep-out and the east memories. The register
+file and the handshakes lie under the APB pins on the north edge, east of
+bank 2.
+
+Pins
+~~~~
+
+Every port keeps the edge, layer, order and spacing that it has in
+releases 1.0 to 1.4, so the SoC's wiring to each group keeps its order and
+only its offset along the edge changes. ``flow/dense/pins_release1.tsv``
+lists the 399 signal pins of release 1.0's final DEF, edge by edge in
+order. It is generated by ``scripts/pin_table.py`` (``make
+dense-pin-table``). The pin stage (``flow/dense/pins.tcl``) moves each
+group whole along its edge, centred on an anchor and searched outwards a
+track at a time for a stretch that is clear of every flush macro by 2 um
+and of the die corners by 2 um. Pins are on M4 on the west and east edges
+and on M5 on the south and north edges. Places are the centres of a
+group's first and last pins along the edge, in um from the die's
+lower-left corner, as placed in run r13.
+
+.. list-table:: Pin groups of release 2.0
+   :header-rows: 1
+   :widths: 24 8 8 16 16 28
+
+   * - Group
+     - Edge
+     - Ports
+     - Release 2.0
+     - Releases 1.0 to 1.4
+     - Anchor
+   * - Transmit DFE (``tx_ref_*``, ``tx_lkg_*``)
+     - west
+     - 142
+     - 110.12 to 123.66
+     - 113.96 to 127.50
+     - 78% of the edge
+   * - Uplink (``ul_*``)
+     - east
+     - 72
+     - 30.01 to 59.87
+     - 36.59 to 66.44
+     - 30% of the edge
+   * - Receive (``rx_*``)
+     - south
+     - 39
+     - 118.28 to 121.93
+     - 129.90 to 133.55
+     - the receive FIFO, which is flush south, so the group sits just
+       east of it
+   * - Observation (``obs_*``)
+     - south
+     - 39
+     - 25.50 to 29.63
+     - 39.47 to 43.60
+     - the observation FIFO, under which the edge is open
+   * - APB (``apb_*``, ``irq``)
+     - north
+     - 82
+     - 155.34 to 195.28
+     - 180.97 to 220.91
+     - 78% of the edge, between bank 2 and the kernel memory
+   * - Clocks, resets and test
+     - north
+     - 25
+     - 70.96 to 90.83
+     - 82.76 to 102.64
+     - 36% of the edge, west of bank 2
+
+The transmit pins stay at 78% of the west edge, above buffer 0, which
+closes that edge from the south-west corner up to 87.1 um. The pin stage
+stops when a group finds no open stretch, when a port is in no group, or
+when the table and the ports differ.
+
+Utilization
+~~~~~~~~~~~
+
+Synthesis of release 2.0's copy gives 50,906 cells with 10,210 registers
+(run r13). At the first placement of run r13, 8,579 um2 of standard cells
+(scan flops, taps and buffers included) and 12,639 um2 of macros fill
+70.2% of the 30,216 um2 of core outside the keep-out. Releases 1.0 to 1.4
+started at 53%. The slot and the monitor fix this figure, so it is
+measured and reported rather than chosen. The floorplan check holds it
+within 1.5 points of the 70% in the floorplan settings, so that a change
+in cell area shows up there.
+
+Power grid
+~~~~~~~~~~
+
+The grid has the layers, widths and pitches of releases 1.0 to 1.4
+(Power grid), and its rails and straps below M5 stop at the keep-out. The
+SoC still feeds the M9 straps at its connection pitch of 40 um, centred on
+the die. On 224.748 x 149.85 um that gives 5 x 3 points for each net, at
+x = 32.4, 72.4, 112.4, 152.4 and 192.4 um and y = 34.9, 74.9 and 114.9 um,
+each on the nearest M9 strap of its net. Releases 1.0 to 1.4 have 6 x 4.
+``make dense-power-sources`` writes the points from the routed grid to
+``signoff/power_dense.toml``, where sign-off's static IR analysis reads
+them.
+
+Window register and ring read reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring read loads one of the three banks' 256 read-data bits into the
+window register (``u_ring.lkg_word``) through the bank select. The global
+placement stage (``flow/dense/global_place.tcl``) holds the 256 bits in a
+region of the hub under bank 2. The region runs from 2.16 um off bank 0 to
+2.16 um off bank 1 across, and is 34.56 um high below a 2.16 um halo under
+bank 2 (x = 90.60 to 133.60 um, y = 28.03 to 62.59 um). The read data of
+banks 0 and 1 face it across the hub, and bank 2's come down to it from
+above.
+
+Every bank's read-data pins must lie within 45 um of the window register.
+The bound applies to read data only, not to the banks' write data or
+address. ``scripts/ring_reach.tcl`` (``make dense-ring-reach``) takes the
+box around all 256 placed bits and, for each ``rd_out`` pin of each bank,
+the Manhattan distance from the pin to that box (zero inside it). A bank
+fails when any pin is farther than 45 um. The script also gives the mean
+and worst distance from each pin to the bit that it loads, which the bound
+does not judge.
+
+.. list-table:: Ring read reach at the first placement of run r13
+   :header-rows: 1
+
+   * - Bank
+     - Farthest read-data pin to the register
+     - Mean, pin to its own bit
+   * - 0
+     - 29.3 um
+     - 44.0 um
+   * - 1
+     - 29.2 um
+     - 38.0 um
+   * - 2
+     - 39.2 um
+     - 66.3 um
+
+The 256 bits were placed within x = 90.8 to 133.5 um and y = 28.1 to
+62.4 um. Release 1.0's placement, measured the same way, has bank 2 at
+58.1 um, with 91 of its 256 pins beyond 45 um. With ideal clocks at SS the
+placed ring read paths have more than 400 ps of slack, and the worst
+clk_core path is +1.5 ps, in the estimator's lane multipliers.
+
+Source
+~~~~~~
+
+The RTL, reference model and testbench in the repository stay as release
+1.0 froze them. Release 2.0 adds one patch, ``eco/dense_rev.patch``, which
+sets INFO.REV to 3 in the register file and in the bench's package, and
+changes no other logic. ``make dense-src`` applies release 1.1's
+patch, release 1.4's and this one without fuzz to a copy under
+``build/dense/src``, and its synthesis (``make dense-synth``) is the
+netlist that is laid out. The bench differs from release 1.4's only in the
+REV that it expects, and it must fail a copy with REV left at 2 (the
+planted fault dense_rev_two).
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+``flow/dense.mk`` runs the released Makefile and stage scripts in a work
+folder of their own (``build/dense/work``), in which each file of
+``flow/dense`` takes the place of the released file of its name. These
+are the floorplan, keep-out, macro and pin settings and the macro, pin and
+global placement stages. Every other stage and setting is the released
+one, and no file that a released stage reads changes. The spare stage of release 1.3 then
+runs on the finished database into ``build/dense/spare``, which holds
+release 2.0's final database.
+
+.. list-table:: Release 2.0 targets
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - What it does
+   * - ``dense-src``
+     - Applies the three patches to a copy of the released sources.
+   * - ``dense-synth``, ``dense-place``, ``dense-final``
+     - Synthesizes the copy, and places and routes it in the work folder.
+   * - ``dense-spare``, ``dense-gds``
+     - Adds the spare groups, writes the final database and the GDS.
+   * - ``dense-pin-table``
+     - Writes the pin table of releases 1.0 to 1.4 from release 1.0's
+       final DEF.
+   * - ``dense-ring-reach``
+     - Measures the ring read reach on the placed design.
+   * - ``dense-power-sources``
+     - Writes the feed points from the routed grid.
+   * - ``dense-checks``
+     - Runs the floorplan check, the ring read reach, the clock report,
+       the cell mix, the scan shift simulation, the four-state reset
+       simulation and the spare report on release 2.0's database.
+   * - ``dense-signoff``
+     - Runs ``dense-checks`` and then sign-off with release 2.0's own
+       configuration.
+
+With release 2.0's settings the floorplan check holds the keep-out to the
+monitor's rectangle. The blockage must cover the whole rectangle, snapped
+outwards by less than a site or a row, with routing blockages on M1 to
+M4. It holds each macro to the orientation and flush edges of the macro
+plan in the settings, and each edge's pins to the order of the pin table.
+Release 2.0 has its own sign-off configuration
+(``signoff/sic_dense.toml``). It includes the derivative's limits and feed
+points, and keeps the modes, macros and crossings of releases 1.0 to 1.4.
+Its design is the patched copy and its synthesized netlist that copy's
+synthesis. Every layer is new, so it has no [frozen] table. It plants the
+faults below, and each must make its check fail.
+
+.. list-table:: Planted faults of release 2.0
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Fault
+     - What it changes
+     - Check that must fail
+   * - dense_keepout_shrunk
+     - The keep-out is cut to 55.0 x 36.7 um (6% of the die) from its
+       lower-left corner.
+     - floorplan check, keepout_box
+   * - dense_pins_swapped
+     - The first two pins along the west edge change places.
+     - floorplan check, pin_order
+   * - dense_bank2_flipped
+     - Ring bank 2 is mirrored top to bottom, so its read data lie at the
+       north end.
+     - floorplan check, bank 2's macro item
+   * - dense_window_far
+     - Every window register bit is moved 60 um north.
+     - ring read reach, bank 0
+   * - dense_spare_group_removed
+     - The spare group whose loss leaves the most logic cells out of
+       reach is removed.
+     - spare report, coverage
+   * - dense_rev_two
+     - INFO.REV is left at 2 in the patched copy.
+     - bench
+
+What stays
+~~~~~~~~~~
+
+Everything that this section does not name is as in releases 1.0 to 1.4:
+
+* the clocks, their periods and uncertainties, and the func and shift
+  modes
+* every port's external delay and budget, and the register at every port
+* the clock tree's limits on insertion delay, skew and scheduled offsets
+  (Timing plan), and the 3% static drop per rail
+* signals on M1 to M7, routed from M2, with M1 holding only the cells' own
+  pins
+* eight scan chains stitched by location after the first global
+  placement, with the lockup latches of chains 6 and 7 (Scan)
+* spare groups placed by release 1.3's rules (Placement of the groups,
+  under Release 1.3)
