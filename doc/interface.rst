@@ -3,13 +3,14 @@ Interface
 
 This document says what is seen at the canceller's ports and registers.
 The arithmetic and the symbol handling that produce it are in
-:doc:`specification`. It covers releases 1.0 to 1.4, which have the same
-ports. Release 1.1 adds the clipped-bin count CLIP_BINS to the register
-map and sets INFO.REV to 1. Release 1.2 is release 1.1 with clk_core at
-1.2 GHz. Release 1.3 is release 1.1 with spare cells added to its layout,
-and it has release 1.1's function. Release 1.4 is release 1.3 with
-CLIP_BINS stopping at 0xFFFF and INFO.REV at 2. The last two sections say
-what releases 1.2 and 1.4 change.
+:doc:`specification`. It covers releases 1.0 to 1.4 and 2.0, which have
+the same ports. Release 1.1 adds the clipped-bin count CLIP_BINS to the
+register map and sets INFO.REV to 1. Release 1.2 is release 1.1 with
+clk_core at 1.2 GHz. Release 1.3 is release 1.1 with spare cells added to
+its layout, and it has release 1.1's function. Release 1.4 is release 1.3
+with CLIP_BINS stopping at 0xFFFF and INFO.REV at 2. Release 2.0 has
+release 1.4's function with INFO.REV at 3, laid out in a smaller outline.
+The last three sections say what releases 1.2, 1.4 and 2.0 change.
 
 Ports
 -----
@@ -136,7 +137,7 @@ apb_pslverr is raised, and nothing changes, for an address that is not
 mapped, a write to a read-only register, a read of the kernel window, a
 kernel write beyond word 197, and a kernel commit while STATUS.IDLE is
 clear. A read that gets apb_pslverr returns 0. The registers end at 0x028
-in release 1.0 and at 0x02C in releases 1.1 to 1.4, and every word after them, up
+in release 1.0 and at 0x02C in every later release, and every word after them, up
 to the kernel window at 0x800, is unmapped. While clk_apb is in reset,
 apb_pready is low; an access that starts then completes once the reset
 has ended.
@@ -206,13 +207,14 @@ has ended.
      - RO
      - 0x51C0_RRLL
      - bits 7:0 LANES, bits 15:8 REV (0 in release 1.0, 1 in releases
-       1.1 to 1.3, 2 in release 1.4), bits 31:16 0x51C0
+       1.1 to 1.3, 2 in release 1.4, 3 in release 2.0), bits 31:16 0x51C0
    * - 0x02C
      - CLIP_BINS
      - RO
      - 0
      - bits 15:0, bins sent on ul that clipped; wraps in releases 1.1 to
-       1.3 and stops at 0xFFFF in release 1.4 (unmapped in release 1.0)
+       1.3 and stops at 0xFFFF in releases 1.4 and 2.0 (unmapped in
+       release 1.0)
    * - 0x800 + 8w
      - KERNEL_LO
      - WO
@@ -238,8 +240,8 @@ Kernel memory content is unknown after power-up and is kept by every reset.
 
 STATUS.CORE_RESET is set while clk_core is in reset and until the first
 status snapshot after it. The counters and EST_CYCLES count since the last
-core reset, wrap at 16 bits (except CLIP_BINS in release 1.4, which stops
-at 0xFFFF), and reach the APB side a few clk_apb cycles
+core reset, wrap at 16 bits (except CLIP_BINS in releases 1.4 and 2.0,
+which stops at 0xFFFF), and reach the APB side a few clk_apb cycles
 after they change. The APB side keeps its copy of the snapshot through a
 reset of clk_core alone, so until the first snapshot after that reset the
 counters and EST_CYCLES still read their values from before it, while
@@ -257,7 +259,7 @@ bit.
 Clipped-bin count
 ~~~~~~~~~~~~~~~~~
 
-CLIP_BINS (releases 1.1 to 1.4) shows how often the subtraction of the leakage
+CLIP_BINS (from release 1.1) shows how often the subtraction of the leakage
 estimate clips the cleaned output, so that software can lower the scale of
 the kernel weights. A bin counts when out[m] = sat16(rx[m] - Y[m]) (see
 Convolution and output in :doc:`specification`) clamped its I part, its Q
@@ -269,7 +271,7 @@ sent unchanged (ul_tuser[0] = 0) carries its receive bins, so it never adds
 to the count.
 
 CLIP_BINS is cleared by every reset of clk_core, wraps at 16 bits in
-releases 1.1 to 1.3 and stops at 0xFFFF in release 1.4, and reaches the APB side in the status snapshot with the other counters. A read
+releases 1.1 to 1.3 and stops at 0xFFFF in releases 1.4 and 2.0, and reaches the APB side in the status snapshot with the other counters. A read
 returns the count that the core held when that snapshot was taken, the
 same moment as the other counters of the snapshot. The resets act on it as
 on the other counters. After a reset of clk_core alone, for example, it
@@ -277,9 +279,9 @@ reads the count from before the reset until the first snapshot after it,
 and from then on the count since the reset. A cancelled symbol whose bins
 all clip adds 792, so 83 such symbols wrap the count in releases 1.1 to
 1.3, and software that reads it less often cannot tell how many times it
-wrapped. In release 1.4 the same symbols take the count to 0xFFFF, where it
-holds until the next reset of clk_core (see Release 1.4: CLIP_BINS stops
-at 0xFFFF).
+wrapped. In releases 1.4 and 2.0 the same symbols take the count to
+0xFFFF, where it holds until the next reset of clk_core (see Release 1.4:
+CLIP_BINS stops at 0xFFFF).
 
 CLIP_BINS raises no interrupt, and the interrupts are the same in every
 release.
@@ -292,11 +294,14 @@ Software reads INFO before it touches 0x02C. With REV = 0 (release 1.0),
 REV = 1 (releases 1.1, 1.2 and 1.3, which have the same function), a read
 of 0x02C returns the count, which wraps at 16 bits, and a write gets
 apb_pslverr and changes nothing, as for every read-only register. With
-REV = 2 (release 1.4), 0x02C is read and written the same way, and the
-count stops at 0xFFFF. At LANES = 6, for example, INFO reads 0x51C0_0006
-in release 1.0, 0x51C0_0106 in releases 1.1 to 1.3 and 0x51C0_0206 in
-release 1.4. Software cannot tell releases 1.1, 1.2 and 1.3 apart by their
-registers (see Release 1.2: the 1.2 GHz speed grade).
+REV = 2 (release 1.4) or REV = 3 (release 2.0), 0x02C is read and
+written the same way, and the count stops at 0xFFFF. At LANES = 6, for
+example, INFO reads 0x51C0_0006 in release 1.0, 0x51C0_0106 in releases
+1.1 to 1.3, 0x51C0_0206 in release 1.4 and 0x51C0_0306 in release 2.0.
+Software cannot tell releases 1.1, 1.2 and 1.3 apart by their registers
+(see Release 1.2: the 1.2 GHz speed grade). Releases 1.4 and 2.0 behave
+the same at every port and register except INFO, so REV is the only way
+to tell them apart.
 
 Requests that meet
 ------------------
@@ -344,11 +349,12 @@ complete.
      - The read returns the latest complete snapshot, a few clk_apb
        cycles old; its fields are consistent with each other. CLIP_BINS
        holds the bins of a beat from the clk_core cycle after ul takes
-       it. In release 1.4 a beat that meets a count near 0xFFFF adds only
-       the bins that are left, and the count then holds. Under full
-       clipping it reaches 0xFFFF about 0.74 ms after a core reset, so
-       software that reads it less often than that sees 0xFFFF, which
-       means at least 65,535 clipped bins since the last core reset.
+       it. In releases 1.4 and 2.0 a beat that meets a count near
+       0xFFFF adds only the bins that are left, and the count then
+       holds. Under full clipping it reaches 0xFFFF about 0.74 ms after a
+       core reset, so software that reads it less often than that sees
+       0xFFFF, which means at least 65,535 clipped bins since the last
+       core reset.
    * - IRQ_STATUS
      - Write-1-to-clear, a new event in the same clk_apb cycle
      - The bit stays set.
@@ -445,3 +451,21 @@ cadence.
 INFO.REV reads 2, so INFO reads 0x51C0_0206 at LANES = 6. No register is
 added or moved, and every other field, counter and interrupt is release
 1.1's.
+
+Release 2.0: the dense derivative
+---------------------------------
+
+Release 2.0 is the canceller for the next version of the DFE SoC, which
+gives it a smaller slot. It has release 1.4's function, so everything
+above that holds for release 1.4 holds for release 2.0, except INFO.REV.
+INFO.REV reads 3, so INFO reads 0x51C0_03LL, where LL is LANES
+(0x51C0_0306 at LANES = 6). No register is added or moved.
+
+The ports, their clocks, edges, pin layers and budgets are those of the
+table under Ports, and clk_core still runs at 1.125 GHz, so the deadlines
+in time are release 1.1's. The layout is new. The outline is the slot,
+224.748 x 149.85 um, with the keep-out over the monitor at x = 130.4 to
+193.0 um and y = 89.9 to 131.8 um from its lower-left corner. Each edge
+holds release 1.4's pins in the same order and spacing, and each group of
+them is moved as a whole along its edge. The groups' places are given in
+:doc:`specification` (Pins, under Release 2.0: the dense derivative).
