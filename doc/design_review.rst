@@ -17,10 +17,14 @@ changes the architecture again, and a reading of its plan by one reviewer
 gave five more (SC1 to SC5). Release 1.4, which makes CLIP_BINS stop at
 0xFFFF by wiring spares of release 1.3 in metal, changes the function and
 the layout again, and a reading of its plan by one reviewer gave five more
-(CS1 to CS5). The table keeps each finding, what was done about it, and
-the test or run that covers it. Run r08 is the ECO's run, run r09 the
-grade's first layout, run r10 the grade's sign-off with the corrected
-bench, run r11 the spares' run, and run r12 the metal-only fix.
+(CS1 to CS5). Release 2.0, which lays release 1.4's function out anew in
+the smaller slot of the DFE SoC's next version, changes the floorplan, and
+a reading of its plan gave two more (DD1 and DD2). DD3 keeps a decision of
+that plan which needs no fix. The table keeps each finding, what was done
+about it, and the test or run that covers it. Run r08 is the ECO's run,
+run r09 the grade's first layout, run r10 the grade's sign-off with the
+corrected bench, run r11 the spares' run, run r12 the metal-only fix, and
+run r13 release 2.0's first placement.
 
 .. list-table::
    :header-rows: 1
@@ -587,3 +591,50 @@ bench, run r11 the spares' run, and run r12 the metal-only fix.
        item.
      - the spare report on release 1.4 with the edit list, and its planted
        removed group (sign-off fault sat_spare_group_removed)
+   * - DD1
+     - The plan first put ring bank 2 outside the hub's column. In any
+       other column bank 0 or bank 1 and a channel lie between the hub
+       and bank 2's pins, so its farthest read-data pin is about 54 um
+       from the nearest point of the hub (75 um for the far end of its
+       84 um pin edge), and its 256 read-data nets would have to pass the
+       back of another bank.
+     - high
+     - Bank 2 stays flush north above the hub, in the hub's own column.
+       That column must be at least about 37 um wide, because in the
+       shorter die bank 2 shares the rows from about 65 to 85 um with the
+       south row. The banks are oriented with their read-data pins
+       nearest the hub, the window register is held in a region of the
+       hub under bank 2, and the estimator moves north of the obs/ref
+       buffers. The 45 um bound holds for read data only.
+     - the macro table of release 2.0 in :doc:`specification`; the placed
+       ring read reach (``make dense-ring-reach``), run r13: at most 29.3,
+       29.2 and 39.2 um for banks 0, 1 and 2 against 45 um, where release
+       1.0's placement gives bank 2 58.1 um; the planted faults
+       dense_bank2_flipped and dense_window_far; release 2.0's sign-off
+   * - DD2
+     - The plan first sized the outline from synthesis to fill 70%, but
+       the slot and the monitor are fixed. Such a die moves with the cell
+       count, and a keep-out taken as 6% of it (55.0 x 36.7 um) is smaller
+       than the monitor (62.6 x 41.9 um). Strips beside the monitor are
+       then open to cells and to routing below M5, while a check of the
+       same shares passes.
+     - high
+     - The die is the slot, and the limits lock its area at 33,678 to
+       33,679 um2. The keep-out is the monitor's own rectangle, at
+       x = 130.4 to 193.0 um and y = 89.9 to 131.8 um from the die's
+       lower-left corner (7.8% of the die). 70% is the utilization that
+       these give, measured and reported, not a figure that sizes the die.
+     - sign-off's goal on the die area; the floorplan check of the
+       keep-out's rectangle and layers, and its planted fault
+       dense_keepout_shrunk; the utilization at first placement, run
+       r13: 70.2%, with a keep-out of 2,658 um2 that covers the monitor
+   * - DD3
+     - Release 2.0 gates no macro clock, so every macro's clock pin
+       toggles in every cycle of its clock, whether the macro is read,
+       written or idle.
+     - decision
+     - None needed. The kit macros' Liberty charges 1.345 pJ on every
+       edge of a macro clock pin, with no condition on the enables. A gate
+       in front of a macro clock would lower only what the model charges,
+       so the saving would be the models', not the design's.
+     - the power figures of release 2.0's sign-off
