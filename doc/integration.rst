@@ -186,6 +186,14 @@ sat-layers``). M1 and every layer below it are release 1.3's. The skew
 schedule shipped with the views is regenerated from release 1.4's database
 (``signoff/skew_schedule_sat.csv``).
 
+The fix also leaves fewer spares for the next one. Group g11, just below
+the keep-out, gave nine of its logic roles to it, so a later metal fix
+near g11 that needs one of those roles must reach to the next group that
+still has one. The spare report's coverage is still met, since every
+logic cell lies within reach of a group with an unused spare, and the last
+table below gives each role's reach beside release 1.3's (``make
+sat-report``).
+
 .. include:: integration_sat.rst
 
 Outline and layers
@@ -340,6 +348,18 @@ The limit of 3% per rail covers the whole path from the SoC's supply to the
 block's cells, and the two drops add. The SoC's grid, from its supply down
 to the block's M9 pins, may therefore drop at most what the last column
 leaves, at the block's workload current.
+
+The workload power already holds the SRAMs, and holds them twice over.
+Sign-off counts the kit macros' Liberty power, which is almost all clock
+pin energy: 1.345 pJ on each edge of every macro clock pin, with no
+condition on the enables, so a macro draws it whether it is read, written
+or idle (about 3.0 mW for each pin on clk_core, 34.2 mW for the nine in
+release 1.4's sign-off of run r12). The specification's per-macro figures
+are meant for IR analysis only, and sign-off adds them on top so that the
+static drop sees them. The SRAMs' share in the table above is the sum of
+the two. The SoC takes the block's figure as it stands and must not add
+power for these SRAMs again, neither from the kit's Liberty nor from the
+specification's figures.
 
 Test
 ----

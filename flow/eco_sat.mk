@@ -172,12 +172,12 @@ sat-picture: $(SAT_BUILD)/final.odb flow/picture.tcl scripts/thumbnail.py script
 	@python3 scripts/mark_spares.py $(SAT_BUILD)/final_full.ppm $(SAT_BUILD)/final.def $(SAT_BUILD)/final_marked.ppm --edits $(SAT_EDITS)
 	@python3 scripts/thumbnail.py $(SAT_BUILD)/final_marked.ppm doc/layout_sat.png 4
 
-# The integration notes' tables of release 1.4: changed layers, spares used
-# and spares left
+# The integration notes' tables of release 1.4: changed layers, spares used,
+# spares left and the reach by role, from the layer compare and spare report
 sat-integration-tables: $(SAT_BUILD)/final.odb scripts/sat_table.py
 	$(if $(RUN),,$(error sat-integration-tables: give the run that made the build, e.g. RUN=r12))
 	python3 scripts/sat_table.py --def $(SAT_BUILD)/final.def --edits $(SAT_EDITS) --layers $(SAT_REPORTS)/layers.tsv \
-	  --settings flow/settings/eco_spare.tcl --run $(RUN) --output doc/integration_sat.rst
+	  --settings flow/settings/eco_spare.tcl --spare-report $(SAT_SPARE_REPORT) --run $(RUN) --output doc/integration_sat.rst
 
 # Sign-off of release 1.4, in a folder of its own
 sat-signoff: $(SAT_BUILD)/final.gds
