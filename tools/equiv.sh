@@ -3,11 +3,18 @@
 # The reference holds x (reads past the end of small tables), so its x may take
 # any value (golden_x: dont_care); registers without a reset may take any value
 # once the reset has been seen, and control_rule is off because of the clocks.
-# Usage: tools/equiv.sh NETLIST STAGES_DIR OUT_DIR LANES RTL_FILES...
+# Usage: tools/equiv.sh [--differs] NETLIST STAGES_DIR OUT_DIR LANES RTL_FILES...
+# With --differs the netlist must differ from the RTL: only eqcheck's verdict
+# NOT-EQUIVALENT passes, and a proof, an error or no answer fails.
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real build folder with its inputs one folder below.
 set -eu
 
+expect=equal
+if [ "${1:-}" = "--differs" ]; then
+    expect=differs
+    shift
+fi
 netlist=$1
 stages=$2
 out=$3
@@ -88,6 +95,18 @@ if [ "$status" = 2 ]; then
     eqcheck --config job.yaml > run.log 2>&1 || status=$?
 fi
 tail -n 5 run.log
+if [ "$expect" = differs ]; then
+    if [ "$status" = 1 ] && grep -q "Verdict: NOT-EQUIVALENT" run.log; then
+        first=$(sed -n 's/.*Found difference for [A-Z]*: *\([^ ]*\).*/\1/p' run.log | head -n 1)
+        echo "equivalence: PASS, $netlist differs from the RTL with scan_en held at 0, first at ${first:-an unnamed point}"
+        exit 0
+    fi
+    case $status in
+        0) echo "equivalence: FAIL, $netlist equals the RTL, where it must differ" ;;
+        *) echo "equivalence: FAIL (eqcheck exit $status), no difference found, see $out/run.log" ;;
+    esac
+    exit 1
+fi
 case $status in
     0) echo "equivalence: PASS, $netlist equals the RTL with scan_en held at 0" ;;
     *) echo "equivalence: FAIL (eqcheck exit $status), see $out/run.log"; exit 1 ;;

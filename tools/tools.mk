@@ -24,6 +24,8 @@ SYNTH          ?= gatesyn tools/synth.tcl
 SYNTH_SUMMARY  ?= grep -h "FLOW-040"
 LAYOUT         ?= laypnr -exit -no_splash
 EQUIV          ?= sh tools/equiv.sh
+# the same check where the netlist must differ from the RTL
+EQUIV_DIFFERS  ?= sh tools/equiv.sh --differs
 # the router's incremental session and routed repair, for the ECO stages
 export LAYOUT_ECO_HOOKS ?= tools/layout_eco.tcl
 # the router's checks, trials, finishing and routed repair, for every layout stage
