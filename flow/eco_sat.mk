@@ -7,7 +7,7 @@ ifndef SAT_NESTED
 ifndef ECO_NESTED
 .PHONY: sat-src sat-model-tests sat-synth sat-dry sat-dry-equiv sat-final sat-gds sat-layers \
         sat-check-floorplan sat-clock-report sat-cell-mix sat-scan-sim sat-reset-sim sat-report sat-checks \
-        sat-counter-timing sat-equiv sat-skew-schedule sat-handoff sat-picture sat-integration-tables \
+        sat-counter-timing sat-equiv sat-equiv-negative sat-skew-schedule sat-handoff sat-picture sat-integration-tables \
         sat-signoff sat-signoff-timing fault-gds-cell-moved
 
 SAT_BUILD   := build/sat
@@ -148,6 +148,13 @@ sat-counter-timing: $(SAT_BUILD)/final.odb $(SPARE_BUILD)/final.odb scripts/coun
 # Release 1.4's netlist proved equal to the patched RTL, scan held off
 sat-equiv: $(SAT_BUILD)/final.odb $(SAT_NETLIST)
 	$(EQUIV) $(SAT_BUILD)/final_cells.v $(SAT_BUILD)/synth/stages $(SAT_BUILD)/equiv $(LANES) $(SAT_RTL)
+
+# Release 1.3's netlist must differ from the patched RTL, which shows that
+# the check above tells the two releases apart. It fails on a proof of
+# equivalence, an error or no answer.
+SAT_NEGATIVE_NETLIST ?= $(SPARE_BUILD)/final_cells.v
+sat-equiv-negative: $(SPARE_BUILD)/final.odb $(SAT_NETLIST)
+	$(EQUIV_DIFFERS) $(SAT_NEGATIVE_NETLIST) $(SAT_BUILD)/synth/stages $(SAT_BUILD)/equiv_negative $(LANES) $(SAT_RTL)
 
 # Hand-off views of release 1.4, in a folder of their own, with its skew
 # schedule. Its LEF must be release 1.3's, byte for byte.

@@ -309,10 +309,18 @@ shift simulation passed on all eight chains, the reset simulations passed
 (6 of 6, after a first pass that ran them on a wrong netlist was redone,
 below), the spare report and the layer compare passed. The equivalence
 checker proved the final netlist equal to the patched RTL (``make
-sat-equiv``), and found release 1.3's netlist different from it at
-apb_prdata[8] (``tools/logs/r12_sat_equiv.txt``). ``make sat-handoff``
-wrote the views into ``build/views_sat``; the abstract and LEF checks
-passed, and the LEF is release 1.3's byte for byte.
+sat-equiv``). ``make sat-handoff`` wrote the views into
+``build/views_sat``; the abstract and LEF checks passed, and the LEF is
+release 1.3's byte for byte.
+
+``make sat-equiv-negative`` runs the same check on release 1.3's final
+netlist, which must differ from the patched RTL, and fails unless the
+checker finds a difference (``tools/logs/r12_sat_equiv.txt``). It passed
+after a search of 14 minutes, and failed in 31 s when given release 1.4's
+own netlist (``SAT_NEGATIVE_NETLIST=build/sat/final_cells.v``)::
+
+    equivalence: PASS, build/spare/final_cells.v differs from the RTL with scan_en held at 0, first at apb_prdata[8]
+    equivalence: FAIL, build/sat/final_cells.v equals the RTL, where it must differ
 
 A fresh clone
 -------------
@@ -356,3 +364,7 @@ What failed or went unchecked
 * The metal-only stage still does not check a used spare flop's clock
   leaf or stitching; it now refuses any edit of a flop pin, and release
   1.4 uses no flop.
+* ``make sat-equiv-negative`` passes on any difference that the checker
+  finds, and its pass named apb_prdata[8] (a bit of INFO.REV) as the
+  first difference. Whether the check also sees the saturating count
+  alone was not tried.
