@@ -90,7 +90,7 @@ dense-gds: dense-work
 	@$(DENSE_MAKE) $(DENSE_SPARE)/final.gds
 
 # Worst placed path of each path class, before the tree
-dense-path-classes: dense-place
+dense-path-classes: dense-work
 	@cd $(DENSE_WORK) && FLOW_BUILD=$(DENSE_BUILD) $(LAYOUT) scripts/path_classes.tcl > $(CURDIR)/$(DENSE_REPORTS)/path_classes.log 2>&1 \
 	  || { tail -n 30 $(CURDIR)/$(DENSE_REPORTS)/path_classes.log; exit 1; }
 	@grep -h "^path_classes:" $(DENSE_REPORTS)/path_classes.log
@@ -113,7 +113,7 @@ dense-check-placed: dense-place
 
 # Ring read reach of the placed design: every bank's read data within the
 # plan's bound of the window register
-dense-ring-reach: dense-place
+dense-ring-reach: dense-work
 	@mkdir -p $(DENSE_REPORTS)
 	@cd $(DENSE_WORK) && RING_REACH_DEF=$(DENSE_BUILD)/detail_place.def $(LAYOUT) scripts/ring_reach.tcl \
 	  > $(CURDIR)/$(DENSE_REPORTS)/ring_reach.log 2>&1; status=$$?; \
@@ -191,11 +191,15 @@ dense-picture: dense-work flow/picture.tcl scripts/thumbnail.py scripts/mark_spa
 	@python3 scripts/mark_spares.py $(DENSE_SPARE)/final_full.ppm $(DENSE_SPARE)/final.def $(DENSE_SPARE)/final_marked.ppm
 	@python3 scripts/thumbnail.py $(DENSE_SPARE)/final_marked.ppm doc/layout_dense.png 4
 
-# The integration notes' table of the derivative's spare groups
-dense-integration-tables: scripts/spare_table.py
+# The integration notes' figure tables of release 2.0, from its build and
+# sign-off, and the table of its spare groups
+dense-integration-tables: scripts/spare_table.py scripts/integration_tables.py
 	$(if $(RUN),,$(error dense-integration-tables: give the run that made the build, e.g. RUN=r13))
+	@$(DENSE_SPARE_MAKE) RUN=$(RUN) SIGNOFF_REPORT=$(DENSE_SIGNOFF)/report.json \
+	  INTEGRATION_FIGURES=doc/integration_figures_dense.rst INTEGRATION_TARGET=dense-integration-tables \
+	  port-timing integration-tables
 	python3 scripts/spare_table.py --def $(DENSE_SPARE)/final.def --groups $(DENSE_SPARE)/spare_groups.tsv \
-	  --settings flow/settings/eco_spare.tcl --run $(RUN) --output doc/integration_dense_spares.rst
+	  --settings flow/settings/eco_spare.tcl --run $(RUN) --target dense-integration-tables --output doc/integration_dense_spares.rst
 
 # Release 2.0's final DEF joins the released hashes once recorded
 release-hashes: dense-gds

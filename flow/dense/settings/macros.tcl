@@ -16,7 +16,7 @@ set buffer_bank_gap 1.08
 # Ring bank 2 stands flush north above the hub, its east side on the
 # keep-out's west edge. Channels either side of it in the hub column: west
 # between bank 0's pins and bank 2's, east in front of bank 1's pins.
-set hub_west_channel 8.64
+set hub_west_channel 9.72
 set hub_east_channel 5.4
 
 # Kernel and tap memories flush east, kernel in the north-east corner, pins facing the shaper
