@@ -444,6 +444,36 @@ while {[llength $uncovered]} {
     incr added
 }
 
+# Groups by unit: a unit of the four that no group belongs to yet gets one on
+# the sink of its own leaves that lies nearest the mean of its registers and
+# whose nearest registers are mostly the unit's, so that each of the four has
+# a group within clock reach
+set served {}
+dict for {id group} $groups {
+    dict set served [unit_at [lindex $group 0]] 1
+}
+set by_unit 0
+dict for {unit clocks} $spare_clock_units {
+    if {[dict exists $served $unit]} continue
+    if {![dict exists $unit_sinks $unit]} { error "spare_insert: $unit has no ungated, unscheduled sink for its group" }
+    set own [lmap entry $registers { expr {[lindex $entry 2] eq $unit ? [lrange $entry 0 1] : [continue]} }]
+    set mean [list [expr {[tcl::mathop::+ {*}[lmap point $own { lindex $point 0 }]] / [llength $own]}] \
+                   [expr {[tcl::mathop::+ {*}[lmap point $own { lindex $point 1 }]] / [llength $own]}]]
+    set target ""
+    foreach entry [lsort -integer -index 0 [lmap sink [dict get $unit_sinks $unit] { list [distance $mean $sink] $sink }]] {
+        set sink [lindex $entry 1]
+        if {[unit_at $sink] eq $unit && ![barred {*}$sink {*}$sink]} {
+            set target $sink
+            break
+        }
+    }
+    if {$target eq ""} { error "spare_insert: no sink of $unit lies among mostly its own registers" }
+    set centre [place_group $target unit]
+    if {[unit_at $centre] ne $unit} { error "spare_insert: the group for $unit lands among another unit's registers" }
+    puts [format "spare_insert: group by unit at %.2f %.2f (%s)" [to_um [lindex $centre 0]] [to_um [lindex $centre 1]] $unit]
+    incr by_unit
+}
+
 # Plan as built
 set handle [open $eco_dir/spare_groups.tsv w]
 puts $handle "group\tx_um\ty_um\tfrom\tunit\tclock_sink_um"
@@ -461,7 +491,7 @@ close $handle
 set handle [open $eco_dir/removed_fill.txt w]
 puts $handle [join $removed_fill \n]
 close $handle
-puts "spare_insert: [dict size $groups] groups ([llength $lattice] on the lattice, $added by query), [expr {[dict size $groups] * [llength $spare_group] / 2}] cells, [llength $removed_fill] fillers taken out"
+puts "spare_insert: [dict size $groups] groups ([llength $lattice] on the lattice, $added by query[expr {$by_unit ? ", $by_unit by unit" : ""}]), [expr {[dict size $groups] * [llength $spare_group] / 2}] cells, [llength $removed_fill] fillers taken out"
 
 # Supplies, then the tie nets routed with every cell held in place
 global_connect
