@@ -99,7 +99,7 @@ equiv: $(PLACED).odb
 
 check-floorplan: $(PLACED).odb
 	@$(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; status=$$?; \
-	grep -h "^PASS\|^FAIL\|^check_floorplan" $(BUILD)/check_floorplan.log; exit $$status
+	grep -h "^PASS\|^FAIL\|^NOTE\|^check_floorplan" $(BUILD)/check_floorplan.log; exit $$status
 
 early: $(PLACED).odb
 	signoff run signoff/sic.toml -j $(THREADS) --early $(PLACED).def --out $(SIGNOFF)/early

@@ -106,10 +106,12 @@ dense-picture-units: dense-place
 DENSE_HELD := -o $(DENSE_NETLIST) -o $(DENSE_BUILD)/synth.sig -o $(DENSE_BUILD)/detail_place.odb \
 	-o $(DENSE_BUILD)/final.odb -o $(DENSE_SPARE)/final.odb -o $(DENSE_SPARE)/final.gds
 DENSE_CHECK_DEF ?= $(DENSE_SPARE)/final.def
+# The outline sets the utilization, which is judged at the first placement
+# (dense-check-placed) and given for the routed design
 dense-check-floorplan: dense-work
-	@$(DENSE_MAKE) $(DENSE_HELD) CHECK_DEF=$(DENSE_CHECK_DEF) check-floorplan
-dense-check-placed: dense-place
-	@$(DENSE_MAKE) $(DENSE_HELD) CHECK_DEF=$(DENSE_BUILD)/detail_place.def check-floorplan
+	@$(DENSE_MAKE) $(DENSE_HELD) CHECK_DEF=$(DENSE_CHECK_DEF) CHECK_UTILIZATION=placement check-floorplan
+dense-check-placed: dense-work
+	@$(DENSE_MAKE) $(DENSE_HELD) CHECK_DEF=$(DENSE_BUILD)/detail_place.def CHECK_UTILIZATION=placement check-floorplan
 
 # Ring read reach of the placed design: every bank's read data within the
 # plan's bound of the window register
@@ -121,7 +123,7 @@ dense-ring-reach: dense-work
 
 # The project's own checks on release 2.0's database. The scan chains are
 # the derivative's own; the clock report takes its placed paths.
-DENSE_SPARE_MAKE = $(DENSE_MAKE) $(DENSE_HELD) BUILD=$(DENSE_SPARE)
+DENSE_SPARE_MAKE = $(DENSE_MAKE) SPARE_NESTED=1 $(DENSE_HELD) BUILD=$(DENSE_SPARE)
 dense-clock-report: dense-work
 	@rm -rf $(DENSE_SPARE)/reports/clock
 	@cp $(DENSE_BUILD)/detail_place.odb $(DENSE_SPARE)/detail_place.odb
@@ -146,6 +148,7 @@ dense-spare-report: scripts/spare_report.py flow/settings/eco_spare.tcl
 
 dense-checks: dense-work
 	@status=0; \
+	$(MAKE) --no-print-directory dense-check-placed || status=1; \
 	$(MAKE) --no-print-directory dense-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory dense-ring-reach || status=1; \
 	$(MAKE) --no-print-directory dense-clock-report || status=1; \
@@ -153,6 +156,7 @@ dense-checks: dense-work
 	$(MAKE) --no-print-directory dense-scan-sim || status=1; \
 	$(MAKE) --no-print-directory dense-reset-sim || status=1; \
 	$(MAKE) --no-print-directory dense-spare-report || status=1; \
+	$(MAKE) --no-print-directory dense-equiv-final || status=1; \
 	exit $$status
 
 # Equivalence: the placed netlist (as CI runs it) and release 2.0's final
@@ -169,6 +173,7 @@ dense-early: dense-place
 # The derivative's supply feed points (writes signoff/power_dense.toml)
 dense-power-sources: dense-work
 	@$(DENSE_MAKE) $(DENSE_HELD) power-sources
+	@sed -i "s/run 'make power-sources'/run 'make dense-power-sources'/" $(DENSE_POWER)
 
 # Pins of release 1.x, whose order the derivative keeps (writes
 # flow/dense/pins_release1.tsv from release 1.0's final DEF)
@@ -178,7 +183,7 @@ dense-pin-table: $(BUILD)/final.odb scripts/pin_table.py
 
 # Hand-off views of release 2.0, in a folder of their own, with its skew schedule
 dense-skew-schedule: dense-clock-report
-	cp $(DENSE_SPARE)/reports/skew_schedule.csv $(DENSE_SCHEDULE)
+	sed 's/(make skew-schedule)/(make dense-skew-schedule)/' $(DENSE_SPARE)/reports/skew_schedule.csv > $(DENSE_SCHEDULE)
 dense-handoff: dense-work
 	@$(DENSE_SPARE_MAKE) VIEWS=$(DENSE_VIEWS) check-abstract
 	cp $(DENSE_SCHEDULE) $(DENSE_VIEWS)/skew_schedule.csv

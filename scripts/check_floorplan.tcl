@@ -150,9 +150,21 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $keepout_area}]
 set fill [expr {($cell_area + $macro_area) / $free_area}]
-result utilization [expr {abs($fill - $target_utilization) <= 0.015}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, free core %.0f um2), target %.0f%% within 1.5 points" \
-        [expr {100 * $fill}] $cell_area $macro_area $free_area [expr {100 * $target_utilization}]]
+set fill_text [format "%.1f%% (cells %.0f um2, macros %.0f um2, free core %.0f um2), target %.0f%% within 1.5 points" \
+    [expr {100 * $fill}] $cell_area $macro_area $free_area [expr {100 * $target_utilization}]]
+# Where the outline sets the utilization (CHECK_UTILIZATION=placement), it is
+# judged at the first placement; on a routed design it is given, not judged
+set wired 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set wired 1; break }
+}
+if {$wired && [info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) eq "placement"} {
+    set line [format "%-4s %-14s %s" NOTE utilization "$fill_text, routed: not judged, the target holds at the first placement"]
+    puts $line
+    lappend results $line
+} else {
+    result utilization [expr {abs($fill - $target_utilization) <= 0.015}] $fill_text
+}
 
 # Macros: orientation and edges of the plan, inside the core and apart. A
 # plan may list them itself: {path {orientation edges}}.
