@@ -30,6 +30,19 @@ buffer_ports
 
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
+# The placer keeps every other cell out of a region, so the bits are held
+# where they landed, the region goes, and a second pass spreads the rest of
+# the logic into the hub around them
+set window_bits [$region getRegionInsts]
+foreach inst $window_bits {
+    $inst setPlacementStatus FIRM
+}
+odb::dbRegion_destroy $region
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+foreach inst $window_bits {
+    $inst setPlacementStatus PLACED
+}
+
 estimate_parasitics -placement
 repair_design
 
