@@ -953,16 +953,23 @@ def report_clock_leaves(report, design, settings, groups, edited):
 
 def report_near_critical(report, design, settings, groups, path):
     names = []
+    headed = False
     with open(path) as stream:
         for line in stream:
+            headed = headed or line.startswith("# cells on ")
             name = line.split("#", 1)[0].strip()
             if name:
                 names.append(plain(name))
     missing = [name for name in names if name not in design.components]
     if missing:
         raise ReportError(f"{path}: {len(missing)} names not in the DEF: {shown(missing)}")
+    # The finish stage writes its heading and then one name a line, so a list
+    # with the heading and no name means that no path was near critical
+    if not names and headed:
+        report.info(f"near-critical none: {path} lists no cell")
+        return
     if not names:
-        raise ReportError(f"{path}: no instance names")
+        raise ReportError(f"{path}: no heading and no instance names")
     grid = group_grid(groups, settings)
     worst = None
     for name in names:
