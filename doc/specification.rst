@@ -1936,23 +1936,23 @@ lower-left corner, as placed in run r13.
      - Flush south and west in the south-west corner, pins facing the
        observation FIFO's channel.
    * - observation FIFO
-     - 23.382, 7.584 to 31.742, 35.584
+     - 22.842, 7.584 to 31.202, 35.584
      - R0 (pins west)
-     - Centred in the 19.57 um channel between the buffers and raised
+     - Centred in the 18.49 um channel between the buffers and raised
        6.48 um above the south core edge, so that the observation pins
        open onto the channel below it.
    * - obs/ref buffer 1
-     - 37.368, 1.104 to 54.088, 85.104
+     - 36.288, 1.104 to 53.008, 85.104
      - R0 (pins west)
      - Flush south, pins facing the channel, back to back with ring
        bank 0 (1.1 um apart).
    * - ring bank 0
-     - 55.188, 1.104 to 88.438, 85.104
+     - 54.108, 1.104 to 87.358, 85.104
      - MY (pins east)
      - Flush south, pins facing the hub, read data at the south end of
        the pin edge.
    * - receive FIFO
-     - 107.892, 1.104 to 116.252, 29.104
+     - 107.352, 1.104 to 115.712, 29.104
      - R0 (pins west)
      - Flush south, centred in the hub between banks 0 and 1, below the
        window register.
@@ -1960,7 +1960,7 @@ lower-left corner, as placed in run r13.
      - 97.092, 64.752 to 130.342, 148.752
      - R0 (pins west)
      - Flush north in the hub's own column, its east side on the
-       keep-out's west edge, 8.64 um from bank 0. Its read data lie at the
+       keep-out's west edge, 9.72 um from bank 0. Its read data lie at the
        south end of the pin edge, just above the window register.
    * - ring bank 1
      - 135.756, 1.104 to 169.006, 85.104
@@ -1978,21 +1978,24 @@ lower-left corner, as placed in run r13.
      - Flush east, 4.32 um below the kernel memory, pins facing the
        shaper.
 
-The ring hub is 47.32 um wide from bank 0's east edge to bank 1's west
+The ring hub is 48.40 um wide from bank 0's east edge to bank 1's west
 edge (48.6 um in releases 1.0 to 1.4). Bank 2 is 33.25 um wide and 84 um
 high, so in the shorter die it reaches down to 64.75 um and shares the
 rows from there to 85.1 um with banks 0 and 1. It therefore stands inside
-the hub column, with a west channel of 8.64 um between bank 0's pins and
-its own and an east channel of 5.4 um in front of bank 1's pins (8.654 and
+the hub column, with a west channel of 9.72 um between bank 0's pins and
+its own and an east channel of 5.4 um in front of bank 1's pins (9.734 and
 5.414 um once the banks are on the site grid). The first
 placement had a west channel of 7.56 um and its tightest global-route area
-there, so the channel was widened to 8.64 um. A bank 2 in any other
+there. At 8.64 um and at 9.72 um the global route's last few overflows
+still lay on bank 2's pin edge and in the mouth under it, where bank 2's
+read and write data turn into the hub, and detailed routing finished
+without a violation (run r13). A bank 2 in any other
 column would put bank 0 or bank 1 and a channel between the hub and its
 pins (DD1 in :doc:`design_review`). Below bank 2 the hub is open to logic
 down to the receive FIFO.
 
 The observation FIFO's channel is what the hub column leaves west of the
-keep-out, 19.57 um against 30 um in releases 1.0 to 1.4. Flush south, the
+keep-out, 18.49 um against 30 um in releases 1.0 to 1.4. Flush south, the
 8.36 um FIFO left less than 8 um of open edge beside it for the 39
 observation pins, and a first placement put those pins beside the hub,
 about 60 um away. Raised by 6.48 um, the FIFO leaves the south edge under
@@ -2046,14 +2049,14 @@ lower-left corner, as placed in run r13.
    * - Receive (``rx_*``)
      - south
      - 39
-     - 118.28 to 121.93
+     - 101.68 to 105.32
      - 129.90 to 133.55
      - the receive FIFO, which is flush south, so the group sits just
-       east of it
+       west of it, by the FIFO's write pins
    * - Observation (``obs_*``)
      - south
      - 39
-     - 25.50 to 29.63
+     - 24.97 to 29.10
      - 39.47 to 43.60
      - the observation FIFO, under which the edge is open
    * - APB (``apb_*``, ``irq``)
@@ -2107,9 +2110,15 @@ window register (``u_ring.lkg_word``) through the bank select. The global
 placement stage (``flow/dense/global_place.tcl``) holds the 256 bits in a
 region of the hub under bank 2. The region runs from 2.16 um off bank 0 to
 2.16 um off bank 1 across, and is 34.56 um high below a 2.16 um halo under
-bank 2 (x = 90.60 to 133.60 um, y = 28.03 to 62.59 um). The read data of
+bank 2 (x = 89.52 to 133.60 um, y = 28.03 to 62.59 um). The read data of
 banks 0 and 1 face it across the hub, and bank 2's come down to it from
-above.
+above. The placer keeps every other cell out of a region, which in a first
+try left some 1,400 um2 of the hub empty around the 256 bits. So the bits
+are held where the first pass put them, the region is removed, and a
+second pass spreads the rest of the logic into the hub around them. No
+region is left in the database, which also keeps the spare stage's
+incremental session from taking the fillers out to make room for a
+region's cells.
 
 Every bank's read-data pins must lie within 45 um of the window register.
 The bound applies to read data only, not to the banks' write data or
@@ -2127,16 +2136,16 @@ does not judge.
      - Farthest read-data pin to the register
      - Mean, pin to its own bit
    * - 0
-     - 29.3 um
-     - 44.0 um
+     - 29.8 um
+     - 47.7 um
    * - 1
      - 29.2 um
-     - 38.0 um
+     - 38.3 um
    * - 2
      - 39.2 um
-     - 66.3 um
+     - 66.0 um
 
-The 256 bits were placed within x = 90.8 to 133.5 um and y = 28.1 to
+The 256 bits were placed within x = 90.2 to 133.5 um and y = 28.1 to
 62.4 um. Release 1.0's placement, measured the same way, has bank 2 at
 58.1 um, with 91 of its 256 pins beyond 45 um. With ideal clocks at SS the
 placed ring read paths have more than 400 ps of slack, and the worst
