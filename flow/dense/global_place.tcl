@@ -28,6 +28,20 @@ puts [format "global_place: window register region %.2f %.2f %.2f %.2f um, %d bi
 
 buffer_ports
 
+# Each port keeps the buffer that it has now: timing repair behind the tree
+# took ul_tready's away in a first build, and sign-off wants a buffer at
+# every port. A port net that leads to one buffer is left as it is.
+set held 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getSigType] ne "SIGNAL"} continue
+    set pins [$net getITerms]
+    if {[llength $pins] != 1 || ![string match BUF* [[[lindex $pins 0] getInst] getMaster] getName]]} continue
+    $net setDoNotTouch 1
+    incr held
+}
+puts "global_place: $held port nets held with their buffers"
+
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # The placer keeps every other cell out of a region, so the bits are held
