@@ -36,7 +36,7 @@ foreach term [$block getBTerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$term getSigType] ne "SIGNAL"} continue
     set pins [$net getITerms]
-    if {[llength $pins] != 1 || ![string match BUF* [[[lindex $pins 0] getInst] getMaster] getName]]} continue
+    if {[llength $pins] != 1 || ![string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
     $net setDoNotTouch 1
     incr held
 }
