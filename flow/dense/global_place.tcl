@@ -30,11 +30,12 @@ buffer_ports
 
 # Each port keeps the buffer that it has now: timing repair behind the tree
 # took ul_tready's away in a first build, and sign-off wants a buffer at
-# every port. A port net that leads to one buffer is left as it is.
+# every port. A port net that leads to one buffer is left as it is, but for
+# the scan ports, which the chains' stitch connects later.
 set held 0
 foreach term [$block getBTerms] {
     set net [$term getNet]
-    if {$net eq "NULL" || [$term getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL" || [$term getSigType] ne "SIGNAL" || [string match scan_* [$term getName]]} continue
     set pins [$net getITerms]
     if {[llength $pins] != 1 || ![string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
     $net setDoNotTouch 1
