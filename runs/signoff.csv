@@ -50,6 +50,23 @@ sic_clip,setup_slack_ns,0.019598
 sic_clip,synth_cells,50707
 sic_clip,timed_endpoints,43788
 sic_clip,wire_length_um,406901
+sic_dense,bench_latency_cycles,13516
+sic_dense,bench_power_from_ns,20701
+sic_dense,bench_power_to_ns,77315
+sic_dense,bench_symbol_cycles,7964
+sic_dense,cell_area_um2,8918.79
+sic_dense,core_area_um2,32874
+sic_dense,die_area_um2,33678.5
+sic_dense,excepted_endpoints,496
+sic_dense,exceptions,15
+sic_dense,hold_slack_ns,0.010341
+sic_dense,max_delays_ns,0.888889
+sic_dense,period_ns,0.888889
+sic_dense,power_mw,72.7914
+sic_dense,setup_slack_ns,0.023962
+sic_dense,synth_cells,50897
+sic_dense,timed_endpoints,43776
+sic_dense,wire_length_um,402512
 sic_sat,bench_latency_cycles,13516
 sic_sat,bench_power_from_ns,20701
 sic_sat,bench_power_to_ns,77315
