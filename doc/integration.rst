@@ -196,6 +196,173 @@ sat-report``).
 
 .. include:: integration_sat.rst
 
+Release 2.0
+-----------
+
+Release 2.0 is the dense derivative for the SoC's next version: release
+1.4's function, with CLIP_BINS stopping at 0xFFFF, laid out anew in a
+smaller slot. INFO.REV reads 3 (0x51C0_0306 with LANES = 6), the only
+register-level difference from release 1.4, so software tells the two
+apart by INFO alone (:doc:`interface`). Registers, ports, clocks, port
+budgets and the behaviour in clk_core cycles are release 1.4's. Everything
+physical is new: the outline, the pin places, the keep-out's place, the
+supply straps and feed points, the clock trees and their mean arrivals,
+the scan chains and the spare groups. Its views come from the layout of
+run r13 (``make dense-handoff`` writes them into ``build/views_dense``),
+and its figure tables are in ``doc/integration_figures_dense.rst``
+(``make dense-integration-tables RUN=r13``, from r13's sign-off).
+
+The die is 224.748 x 149.85 um (4,162 sites by 555 rows, 33,678 um2),
+with the core inset by 1.08 um as before. The block routes signals on M2
+to M7 and carries its mesh on M8 and M9, and the LEF obstructs M1 to M9
+over the outline except in the keep-out below M5, as in release 1.x.
+
+.. list-table:: Keep-out of release 2.0
+   :header-rows: 1
+
+   * - Box (x, y), the monitor's rectangle
+     - As placed, snapped outwards to sites and rows
+     - Blocked inside the box
+   * - 130.4 to 193.0, 89.9 to 131.8
+     - 130.356 to 193.050, 89.640 to 132.030
+     - cells, macros and every wire and grid shape on M1 to M4
+
+Every pin keeps its layer, size, edge and order along the edge from
+release 1.x, and each group moved along its edge as a whole, so the SoC's
+wiring to a group keeps its order and changes only its offset:
+
+.. list-table:: Pin groups of release 2.0, first to last pin centre along the edge
+   :header-rows: 1
+
+   * - Group
+     - Edge, layer
+     - Ports
+     - Release 2.0
+     - Release 1.x
+   * - Transmit DFE (``tx_ref_*``, ``tx_lkg_*``)
+     - west, M4
+     - 142
+     - 110.12 to 123.66
+     - 113.96 to 127.50
+   * - Uplink (``ul_*``)
+     - east, M4
+     - 72
+     - 30.01 to 59.87
+     - 36.59 to 66.44
+   * - Receive (``rx_*``)
+     - south, M5
+     - 39
+     - 101.68 to 105.32
+     - 129.90 to 133.55
+   * - Observation (``obs_*``)
+     - south, M5
+     - 39
+     - 24.97 to 29.10
+     - 39.47 to 43.60
+   * - APB (``apb_*``, ``irq``)
+     - north, M5
+     - 82
+     - 155.34 to 195.28
+     - 180.97 to 220.91
+   * - Clocks, resets and test
+     - north, M5
+     - 25
+     - 70.96 to 90.83
+     - 82.76 to 102.64
+
+Each pin's place is in ``flow/dense/pins_release1.tsv`` shifted by its
+group's offset, and exactly in the hand-off LEF.
+
+.. list-table:: Macros of release 2.0 (x1, y1 to x2, y2)
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+   * - obs/ref buffer 0 and 1
+     - 1.080, 1.104 to 17.800, 85.104 and 36.288, 1.104 to 53.008, 85.104
+     - MY and R0
+   * - observation FIFO
+     - 22.842, 7.584 to 31.202, 35.584
+     - R0
+   * - ring banks 0 and 1
+     - 54.108, 1.104 to 87.358, 85.104 and 135.756, 1.104 to 169.006, 85.104
+     - MY and R0
+   * - ring bank 2
+     - 97.092, 64.752 to 130.342, 148.752
+     - R0
+   * - receive FIFO
+     - 107.352, 1.104 to 115.712, 29.104
+     - R0
+   * - kernel memory, tap memory
+     - 206.948, 106.752 to 223.668, 148.752 and 215.308, 68.832 to 223.668, 102.432
+     - R0
+
+The supply grid keeps release 1.x's layers and pitches, fitted to the
+outline, and the SoC feeds its M9 straps at 15 points a net on its 40 um
+connection pitch, centred on the block (``signoff/power_dense.toml``,
+listed in the figure tables). Release 1.x has 24.
+
+The trees were built anew, so the mean clock arrivals, from which every
+port budget counts, are release 2.0's own. The SoC times the derivative
+from its own abstract. Its mean arrivals, as sign-off reads them, beside
+release 1.4's:
+
+.. list-table:: Mean clock arrival at the registers, sign-off's figures in ps
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.4 (r12), SS / FF
+     - Release 2.0 (r13), SS / FF
+   * - clk_core
+     - 261.1 / 172.4
+     - 250.1 / 164.6
+   * - clk_fe
+     - 179.8 / 122.9
+     - 177.7 / 120.3
+   * - clk_apb
+     - 159.2 / 105.0
+     - 148.2 / 98.8
+
+The block's own share of each port budget still counts from these means,
+so a west-edge input has 400 ps outside the block and 463.9 ps inside it
+less the setup uncertainty, as in release 1.x. The scheduled SRAM pins
+keep release 1.x's plan of offsets, achieved anew
+(``signoff/skew_schedule_dense.csv``, shipped with the views).
+
+.. include:: integration_figures_dense.rst
+   :start-after: .. part ports
+   :end-before: .. end ports
+
+.. include:: integration_figures_dense.rst
+   :start-after: .. part clocks
+   :end-before: .. end clocks
+
+The workload power is 72.8 mW, release 1.4's to 0.03 mW, since the
+logic, its activity and the SRAMs are the same; the SRAMs take 56.0 mW of
+it. The same power in 24% less area, fed at 15 points a net instead of
+24, raises the static drop to 2.05% on VDD and 1.47% on VSS (release 1.4:
+1.58% and 1.22%), worst at the tap memory on the east edge, against the
+3% limit. That leaves the SoC's grid 0.95% on VDD, against 1.42% at
+release 1.4. Both figures rest on the SRAMs' typical-only models and are
+estimates.
+
+.. include:: integration_figures_dense.rst
+   :start-after: .. part power
+   :end-before: .. end power
+
+Release 2.0's scan chains are laid out anew: eight chains of 1,274 to
+1,275 flops with two lockup latches (chains 6 and 7), in the order of
+``build/dense/scan_chains.tsv``, so release 1.x's pattern set does not
+apply. The spare groups follow release 1.3's rules on the new die: 39
+groups of 18 cells (16 on the lattice, 22 by query and one by unit), with
+every logic cell within 25 um of a group and a group within 5 um of a
+clock sink in each of the register file, status handshake, sequencer and
+output stage. The table of groups is below (``make
+dense-integration-tables RUN=r13``).
+
+.. include:: integration_dense_spares.rst
+
 Outline and layers
 ------------------
 

@@ -2081,7 +2081,7 @@ Utilization
 ~~~~~~~~~~~
 
 Synthesis of release 2.0's copy gives 50,906 cells with 10,210 registers
-(run r13). At the first placement of run r13, 8,579 um2 of standard cells
+(run r13). At the first placement of run r13, 8,572 um2 of standard cells
 (scan flops, taps and buffers included) and 12,639 um2 of macros fill
 70.2% of the 30,216 um2 of core outside the keep-out. Releases 1.0 to 1.4
 started at 53%. The slot and the monitor fix this figure, so it is
@@ -2136,20 +2136,20 @@ does not judge.
      - Farthest read-data pin to the register
      - Mean, pin to its own bit
    * - 0
-     - 29.8 um
-     - 47.7 um
+     - 26.8 um
+     - 45.9 um
    * - 1
-     - 29.2 um
-     - 38.3 um
+     - 24.6 um
+     - 39.3 um
    * - 2
      - 39.2 um
-     - 66.0 um
+     - 64.6 um
 
-The 256 bits were placed within x = 90.2 to 133.5 um and y = 28.1 to
+The 256 bits were placed within x = 91.9 to 133.5 um and y = 23.5 to
 62.4 um. Release 1.0's placement, measured the same way, has bank 2 at
 58.1 um, with 91 of its 256 pins beyond 45 um. With ideal clocks at SS the
-placed ring read paths have more than 400 ps of slack, and the worst
-clk_core path is +1.5 ps, in the estimator's lane multipliers.
+placed ring read paths have more than 400 ps of slack, and no clk_core
+endpoint is below 0 ps (the estimator's lane multipliers come closest).
 
 Source
 ~~~~~~

@@ -200,6 +200,7 @@ dense-picture: dense-work flow/picture.tcl scripts/thumbnail.py scripts/mark_spa
 # sign-off, and the table of its spare groups
 dense-integration-tables: scripts/spare_table.py scripts/integration_tables.py
 	$(if $(RUN),,$(error dense-integration-tables: give the run that made the build, e.g. RUN=r13))
+	@cp $(DENSE_BUILD)/scan_chains.tsv $(DENSE_SPARE)/scan_chains.tsv
 	@$(DENSE_SPARE_MAKE) RUN=$(RUN) SIGNOFF_REPORT=$(DENSE_SIGNOFF)/report.json \
 	  INTEGRATION_FIGURES=doc/integration_figures_dense.rst INTEGRATION_TARGET=dense-integration-tables \
 	  port-timing integration-tables
