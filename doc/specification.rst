@@ -2260,3 +2260,22 @@ Everything that this section does not name is as in releases 1.0 to 1.4:
   placement, with the lockup latches of chains 6 and 7 (Scan)
 * spare groups placed by release 1.3's rules (Placement of the groups,
   under Release 1.3)
+
+The spare stage keeps release 1.3's rules and adds one: a unit of the
+four that software-visible fixes touch, which neither the lattice nor the
+groups by query serve, gets a group of its own on one of its sinks. In
+the smaller die the status handshake had none, and it now has g38.
+
+Results
+~~~~~~~
+
+Run r13 routed the derivative with no violation and signed it off
+(``runs/r13_dense.rst``). At SS the setup slack is +24.0 ps in func and
++3,456 ps in shift, and the hold slack at FF is +10.3 ps. The clk_core
+tree reaches its registers in 263.5 ps at SS with 20.5 ps of skew, and
+the scheduled offsets are at most 65.0 ps and within 7.7 ps of plan. The
+workload power is 72.8 mW, as in release 1.4, and the static drop is
+2.05% on VDD and 1.47% on VSS, worst at the tap memory, against 3%. The
+spare stage placed 39 groups (702 cells), and every logic cell lies
+within 25 um of one. These figures rest on the SRAMs' typical-only models
+and are estimates where those models enter.

@@ -34,3 +34,9 @@ r12,2026-12-24,fcfa7e3,signoff,18.0,0,3541.4,9.9,0,0,8850.6,"release 1.4: CLIP_B
 r12-tools,2026-12-24,13d1f5e,signoff,18.8,0,3546.4,9.9,0,0,8850.6,"fresh clone of 13d1f5e (router commands behind procedures of tools/layout_route.tcl), no build, make signoff THREADS=8 in 7,696 s: SIGNOFF PASS sic 30, sic_clip 30, sic_1200 31, sic_spare 31 passed, all four final DEFs equal to runs/released_defs.sha256; the figures here are release 1.3's"
 r12-release,2026-12-24,134643f,signoff,18.0,0,3541.4,9.9,0,0,8850.6,"release run (--release) of sic_sat on the r12 database: SIGNOFF PASS, 31 passed, record 19 of 19, goals 9 of 9, faults 7 of 7, nothing open; views in build/views_sat, LEF equal to release 1.3's"
 r12-clone,2026-12-24,134643f,signoff,18.0,0,3541.4,9.9,0,0,8850.6,"fresh clone of 134643f, no build, make signoff THREADS=8 in 9,054 s: SIGNOFF PASS sic 30, sic_clip 30, sic_1200 31, sic_spare 31, sic_sat 31 passed, own checks passed, all five final DEFs equal to runs/released_defs.sha256; the figures here are release 1.4's"
+r13-fp1,2026-12-24,uncommitted,detail_place,-7.9,-13.9,,,10,,,"release 2.0's first floorplan in the 224.748 x 149.85 um slot (hub west channel 7.56 um, observation FIFO flush south, no window register region): placed 70.2% outside the keep-out, ideal clocks; trial global route 10 overflowing gcells, tightest 102% in the channel between bank 0's and bank 2's pins; observation pins pushed 60 um from their FIFO; bank 2's read data 49.4 um from the window register"
+r13-fp2,2026-12-24,98c70d2,global_route,16.7,0,3433.0,8.3,4,,,"observation FIFO raised over its pins, west channel 8.64 um, window register region in the hub: placed +1.5 ps, ring read reach 39.2 um; global route 4 edges one track over, tightest 112% at bank 2's pin edge"
+r13-fp3,2026-12-24,4c47e94,finish,19.4,0,,8.6,9,0,,"west channel 9.72 um: global route 9 edges over, detailed route 0 violations; the spare stage found no free site (the incremental session clears fill around a region), and with the region removed its report failed the clock reach (no group in u_status_hs); the placement picture showed the region's 1,400 um2 of hub empty"
+r13-fp4a,2026-12-24,25db3e0,signoff,16.3,0,3313.9,10.5,12,0,,"region for the first of two placement passes, spare group by unit: own checks passed; sign-off with --record stopped after its timing checks had failed electrical on the port buffers (timing repair removed ul_tready's input buffer); figures are the layout tool's"
+r13,2026-12-25,2b99805,signoff,24.0,0,3456.4,10.3,14,0,8918.8,"release 2.0: port nets held with their buffers; 39 spare groups (702 cells); global route 14 edges one track over, detailed route 0 violations; ring read reach 39.2 um; clk_core insertion 263.5 ps, skew 20.5 ps at SS, offsets within 7.7 ps of plan; hold buffers 3.36%, SLVT 12.06%; 72.79 mW, drop 2.05/1.47%; own checks passed, equivalence checker EQUIVALENT on the final netlist; --record SIGNOFF PASS sic_dense 29 passed, faults 6 of 6"
+r13-release,2026-12-25,2249c17,signoff,24.0,0,3456.4,10.3,14,0,8918.8,"release run (--release) of sic_dense on the r13 database: SIGNOFF PASS, 30 passed, record 19 of 19, goals 4 of 4, faults 6 of 6, nothing open; views in build/views_dense, 72 abstract comparisons within 0.63 ps, LEF check passed"
