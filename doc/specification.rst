@@ -2196,9 +2196,11 @@ release 2.0's final database.
    * - ``dense-power-sources``
      - Writes the feed points from the routed grid.
    * - ``dense-checks``
-     - Runs the floorplan check, the ring read reach, the clock report,
-       the cell mix, the scan shift simulation, the four-state reset
-       simulation and the spare report on release 2.0's database.
+     - Runs the floorplan check on the placed and on the routed design,
+       the ring read reach, the clock report, the cell mix, the scan shift
+       simulation, the four-state reset simulation, the spare report and
+       the equivalence proof of the final netlist on release 2.0's
+       database.
    * - ``dense-signoff``
      - Runs ``dense-checks`` and then sign-off with release 2.0's own
        configuration.
