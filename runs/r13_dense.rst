@@ -308,3 +308,12 @@ What failed or went unchecked
   from a pin to the bit that it loads is longer (mean 45.9, 39.3 and
   64.6 um by bank, 101.8 um at worst), and the placed ring read paths keep
   over 400 ps of slack.
+* A fresh clone of commit 2b99805 with no build ran ``make signoff`` in
+  11,397 s, partly beside the release run and CI
+  (``runs/r13_clone_report.txt``). Releases 1.0 to 1.4 ended ``SIGNOFF
+  PASS`` (30, 30, 31, 31, 31) and their five DEFs matched their hashes,
+  so the spare stage's new step and the shared checks' changes left them
+  as they were. Release 2.0's DEF came out equal to the recorded
+  cdc2e21a..., but that commit had no record of sic_dense and the hash of
+  an earlier build, so its sign-off failed the record check (29 passed)
+  and its hash line failed. No clone of the final commit has run all six.
