@@ -316,4 +316,18 @@ What failed or went unchecked
   as they were. Release 2.0's DEF came out equal to the recorded
   cdc2e21a..., but that commit had no record of sic_dense and the hash of
   an earlier build, so its sign-off failed the record check (29 passed)
-  and its hash line failed. No clone of the final commit has run all six.
+  and its hash line failed.
+
+Clone of the final commit
+-------------------------
+
+A fresh clone of commit 348c1e5, with no build and no other run on the
+machine, ran ``make signoff`` (THREADS=8) in 10,549 s
+(``runs/r13_final_clone_report.txt``). Releases 1.0, 1.1, 1.2, 1.3, 1.4
+and 2.0 ended ``SIGNOFF PASS`` with 30, 30, 31, 31, 31 and 30 checks
+passed; release 2.0's record check held 19 of 19 figures and its six
+planted faults each failed their check. The own checks (floorplan on the
+placed and routed design, ring read reach, clock report, scan and reset
+simulations, spare report and the equivalence proof) passed, and all six
+final DEFs matched ``runs/released_defs.sha256``, release 2.0's at
+cdc2e21a..., byte for byte the build signed off above.

@@ -41,3 +41,4 @@ r13-fp4a,2026-12-24,25db3e0,signoff,16.3,0,3313.9,10.5,12,0,,"region for the fir
 r13,2026-12-25,2b99805,signoff,24.0,0,3456.4,10.3,14,0,8918.8,"release 2.0: port nets held with their buffers; 39 spare groups (702 cells); global route 14 edges one track over, detailed route 0 violations; ring read reach 39.2 um; clk_core insertion 263.5 ps, skew 20.5 ps at SS, offsets within 7.7 ps of plan; hold buffers 3.36%, SLVT 12.06%; 72.79 mW, drop 2.05/1.47%; own checks passed, equivalence checker EQUIVALENT on the final netlist; --record SIGNOFF PASS sic_dense 29 passed, faults 6 of 6"
 r13-release,2026-12-25,2249c17,signoff,24.0,0,3456.4,10.3,14,0,8918.8,"release run (--release) of sic_dense on the r13 database: SIGNOFF PASS, 30 passed, record 19 of 19, goals 4 of 4, faults 6 of 6, nothing open; views in build/views_dense, 72 abstract comparisons within 0.63 ps, LEF check passed"
 r13-clone,2026-12-25,2b99805,signoff,24.0,0,3456.4,10.3,14,0,8918.8,"fresh clone of 2b99805, no build, make signoff THREADS=8 in 11,397 s: SIGNOFF PASS sic 30, sic_clip 30, sic_1200 31, sic_spare 31, sic_sat 31 passed, own checks passed, five DEFs equal to their hashes; release 2.0's DEF equal to the hash recorded later (cdc2e21a...), its sign-off SIGNOFF FAIL on the record check alone (29 passed) since the commit held no record of sic_dense; the figures here are release 2.0's"
+r13-final-clone,2026-12-25,348c1e5,signoff,24.0,0,3456.4,10.3,14,0,8918.8,"fresh clone of 348c1e5, no build, make signoff THREADS=8 in 10,549 s with no other run: SIGNOFF PASS sic 30, sic_clip 30, sic_1200 31, sic_spare 31, sic_sat 31 and sic_dense 30 passed (record 19 of 19, faults 6 of 6), own checks passed, all six final DEFs equal to their hashes (release 2.0's cdc2e21a...); the figures here are release 2.0's"
