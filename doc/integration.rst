@@ -597,14 +597,19 @@ and released in any order, with these results:
   rx_tready and obs_tready stay low until both sides of their FIFO are out
   of reset, tx_ref_tready, tx_lkg_tready and ul_tvalid stay low while
   clk_core is in reset, and apb_pready stays low while clk_apb is in reset.
-* rst_apb_n alone returns the registers to their defaults (CTRL.EN = 0), so
-  the canceller is disabled from the next receive symbol until software
-  enables it again. Symbols in flight finish with the configuration that
-  they latched.
+* rst_apb_n alone returns the registers to their defaults (CTRL.EN = 0).
+  The canceller is disabled from the first receive symbol that starts once
+  the core has CTRL again, and stays so until software enables it.
+  Symbols in flight, and those that start before the core has CTRL, keep
+  the configuration from before the reset.
 * rst_core_n alone drops every symbol in flight. The receive symbols that
   it cuts arrive afterwards with the wrong count and are dropped. The APB
-  registers and the kernel weights are kept, and the configuration is sent
-  to the core again once both sides are out of reset.
+  registers and the kernel weights are kept, and CTRL is sent to the core
+  again once both sides are out of reset. Receive symbols that start
+  before the core has it leave unchanged.
+
+When the core has CTRL again after a reset is given under Clocks, resets
+and modes in :doc:`specification`.
 * rst_fe_n alone clears both FIFOs. The open receive and observation
   symbols end with the wrong count when the reset reaches clk_core.
 

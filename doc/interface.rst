@@ -102,8 +102,10 @@ Stream rules
 The rules below are what a source sees. :doc:`specification` gives the
 reasons.
 
-* The four input streams are paired by index. Symbols leave in the order of
-  their first receive beats.
+* The four input streams are paired by index. Each stream sends its
+  symbols in the receive stream's order, and any symbol may be missing
+  from any stream. Symbols leave in the order of their first receive
+  beats.
 * The transmit DFE may lead the receive stream. Its tready falls while its
   next symbol finds no free ring slot (leakage) or no free buffer
   (reference). At the shortest symbol's cadence, a lead of one symbol is
@@ -123,7 +125,8 @@ reasons.
   receive beat), observation and transmit beats are taken and dropped.
 * While CTRL.EN is 0, receive symbols leave unchanged with
   ul_tuser[0] = 0, and observation and transmit beats are taken and
-  dropped.
+  dropped. What happens to the partners of a symbol when EN changes is
+  given under Configuration latching in :doc:`specification`.
 * ul_tready may be held low for any time. The block then stops, the input
   streams fill its memories, and their tready falls.
 
@@ -134,9 +137,10 @@ The APB3 slave decodes a 12-bit byte address, word aligned. Every access
 completes without wait states, except a kernel write that is accepted,
 which completes when the core has written the word (a few clk_apb cycles).
 apb_pslverr is raised, and nothing changes, for an address that is not
-mapped, a write to a read-only register, a read of the kernel window, a
+mapped or not word aligned, a write to a read-only register, a read of the kernel window, a
 kernel write beyond word 197, and a kernel commit while STATUS.IDLE is
-clear. A read that gets apb_pslverr returns 0. The registers end at 0x028
+clear. An address that is not word aligned is treated as unmapped. A read
+that gets apb_pslverr returns 0. The registers end at 0x028
 in release 1.0 and at 0x02C in every later release, and every word after them, up
 to the kernel window at 0x800, is unmapped. While clk_apb is in reset,
 apb_pready is low; an access that starts then completes once the reset
@@ -218,31 +222,38 @@ has ended.
    * - 0x800 + 8w
      - KERNEL_LO
      - WO
-     -
-     - low 32 bits of kernel word w, held until the commit
+     - 0
+     - low 32 bits of a kernel word. One register serves every w: a
+       KERNEL_HI write of any word commits it with the value that
+       KERNEL_LO last took, and KERNEL_LO keeps that value after the
+       commit
    * - 0x804 + 8w
      - KERNEL_HI
      - WO
      -
      - high 32 bits of kernel word w; the write commits the word
 
+Bits that no field names read 0, and writes to them are ignored (CTRL bits
+31:1, for example).
+
 CTRL is sent to the core through a handshake. STATUS.CFG_PENDING is set
-from the write until the core has the new value. A second write while one
+from the write until the core has the new value. The core has it within
+6 clk_apb cycles after the write completes. A second write while one
 is pending is sent after it, so the core always ends with the last value
 written. The core latches CTRL at each receive symbol's first beat.
 
-STATUS.IDLE is set when CTRL.EN is 0, CFG_PENDING is clear, and the core
-reports that no symbol left in it will read the kernel memory. Software
+STATUS.IDLE is set when CTRL.EN is 0, CFG_PENDING and CORE_RESET are
+clear, and the core reports that no symbol left in it will read the kernel memory. Software
 loads weights by clearing CTRL.EN, waiting for IDLE, writing the 198
 words (each as KERNEL_LO, then KERNEL_HI), and setting CTRL.EN. The new
 weights apply from the next receive symbol that starts after EN is set.
 Kernel memory content is unknown after power-up and is kept by every reset.
 
-STATUS.CORE_RESET is set while clk_core is in reset and until the first
-status snapshot after it. The counters and EST_CYCLES count since the last
-core reset, wrap at 16 bits (except CLIP_BINS in releases 1.4 and 2.0,
-which stops at 0xFFFF), and reach the APB side a few clk_apb cycles
-after they change. The APB side keeps its copy of the snapshot through a
+STATUS.CORE_RESET is set while clk_core is in reset, and after a reset of
+clk_core or clk_apb until the first status snapshot after it. The counters
+and EST_CYCLES count since the last core reset and wrap at 16 bits (except
+CLIP_BINS in releases 1.4 and 2.0, which stops at 0xFFFF). A read returns
+a snapshot taken at most 10 clk_apb cycles before the read completes. The APB side keeps its copy of the snapshot through a
 reset of clk_core alone, so until the first snapshot after that reset the
 counters and EST_CYCLES still read their values from before it, while
 STATUS.CORE_RESET is set. A reset of clk_apb clears the copy, and they read
@@ -337,17 +348,18 @@ complete.
    * - CTRL
      - APB write, a receive symbol starting in the core
      - The symbol takes the value that the core holds at its first
-       receive beat. A write reaches the core a few clk_apb cycles later
-       (STATUS.CFG_PENDING meanwhile), so a symbol that starts in that
-       window takes the old value.
+       receive beat. A write reaches the core within the bound given under
+       Registers (STATUS.CFG_PENDING meanwhile), so a symbol that starts in
+       that window takes the old value.
    * - CTRL
      - Two APB writes while the first is still pending
      - The core ends with the last value written; it may or may not see
        the first.
    * - STATUS and counters (CLIP_BINS from release 1.1)
      - APB read, core events (for CLIP_BINS, a beat taken on ul)
-     - The read returns the latest complete snapshot, a few clk_apb
-       cycles old; its fields are consistent with each other. CLIP_BINS
+     - The read returns the latest complete snapshot, no older than the
+       bound given under Registers, and its fields are consistent with each
+       other. CLIP_BINS
        holds the bins of a beat from the clk_core cycle after ul takes
        it. In releases 1.4 and 2.0 a beat that meets a count near
        0xFFFF adds only the bins that are left, and the count then

@@ -243,6 +243,8 @@ receive beat leaves the receive FIFO.
   complete with the wrong count by then makes the symbol uncancelled.
 * Estimate deadline: the estimate must be complete by T0 + 20,068.
   Otherwise the symbol is uncancelled and the estimate's result is not used.
+  An estimate that has started runs to its end, also when its symbol is
+  decided uncancelled meanwhile, since the next estimate waits for it.
 * Stale context: a context that has held transmit or observation data for
   20,068 cycles without a receive beat is discarded.
 
@@ -255,14 +257,19 @@ Receive idle
 
 The receive stream is idle after a reset of clk_core or of clk_fe, and
 after 20,068 clk_core cycles without a receive beat. The first receive beat
-ends it. While the receive stream is idle, observation and transmit beats
-are taken and dropped, and every context without receive data is
-discarded. This keeps the transmit DFE running in step with time during a
-receive outage, so that its symbols are never paired with a receive symbol
-16 indices later. After an outage, the first symbol whose transmit spectra
-led the receive stream leaves uncancelled. Beats dropped while the
-receive stream is idle, or while the canceller is disabled, open no context
-and are not counted; ERR_STALE counts discarded contexts that held data.
+that leaves the receive FIFO ends it, so after a reset of clk_fe a receive
+stream that is held back by full slots keeps the stream idle, and the
+leading partners of its next symbol are dropped. While the receive stream
+is idle, observation and transmit beats are taken and dropped, and every
+context without receive data is discarded. This keeps the transmit DFE
+running in step with time during a receive outage, so that its symbols are
+never paired with a receive symbol 16 indices later. After an outage, the
+first symbol whose transmit spectra led the receive stream leaves
+uncancelled. Beats dropped while the receive stream is idle, or while the
+canceller is disabled, open no context and are not counted. ERR_STALE
+counts contexts discarded as stale or in receive idle that held data. A
+context discarded with its receive symbol of the wrong count counts only in
+ERR_RX (see Outcome of a symbol).
 
 Outcome of a symbol
 ~~~~~~~~~~~~~~~~~~~
@@ -311,7 +318,10 @@ The configuration (CTRL) that the core holds is latched into a context at
 its first receive beat and travels with it, so a register write never
 splits a symbol. While CTRL.EN is 0 in the core, receive symbols pass
 through uncancelled and observation and transmit beats are taken and
-dropped.
+dropped. A partner symbol that started while EN was 1 is kept when EN
+falls, and one that starts while EN is 0 is dropped, also when its receive
+symbol latched EN = 1. That receive symbol then leaves unchanged and
+counts in ERR_PARTNER.
 
 Memories
 --------
@@ -405,8 +415,8 @@ symbol is complete 1,813 cycles after T0, the estimate about 9,800 cycles
 after T0, and the last cleaned beat about 16,400 cycles after T0, well
 inside 30,166. The estimate of one symbol and the convolution of the one
 before overlap, so with input offered back to back a symbol leaves every
-8,000 cycles at most (the estimator's budget) at LANES = 4, and every 8,712
-at LANES = 3.
+8,000 cycles at most (the estimator's budget) at LANES = 4, and every 8,776
+at most at LANES = 3.
 
 LANES is 3, 4 or 6, which divide the 36-bin group, so a window step never
 straddles two groups and one broadcast tap serves every lane. Elaboration
@@ -491,9 +501,11 @@ reset: rx_tready and obs_tready stay low until both sides of their FIFO are
 out of reset, tx_ref_tready, tx_lkg_tready and ul_tvalid stay low while
 clk_core is in reset, and apb_pready stays low while clk_apb is in reset.
 Once both sides of the configuration handshake are out of reset, the APB
-side sends the whole configuration again, so the core never runs a
-configuration that the registers do not show. An APB reset alone therefore
-disables the canceller from the next receive symbol on. A core reset
+side sends CTRL again, and the core has it within 10 clk_apb cycles after
+the reset pin rises (the later pin where both resets overlap), with
+STATUS.CFG_PENDING set until then. A receive symbol that starts before
+then takes the value that the core holds: EN = 0 after a core reset, and
+the value from before the reset after an APB reset alone. A core reset
 alone drops every symbol in flight, and the receive symbols cut by it
 arrive afterwards with the wrong count and are dropped.
 
