@@ -4,7 +4,7 @@ SIM_BUILD     ?= build/simchecks
 MACRO_MODELS  := $(sort $(wildcard models/*.v))
 NETLIST_CELLS  = $(KIT_CELL_MODELS) $(KIT_EMPTY_MODELS)
 
-.PHONY: scan-sim reset-sim FORCE
+.PHONY: scan-sim reset-sim reset-edge-sim FORCE
 
 # Scan shift through the stitched chains
 SCAN_NETLIST  ?= $(PLACED).v
@@ -63,3 +63,22 @@ reset-sim: $(addprefix $(RESET_DIR)/,$(addsuffix .run,$(RESET_RUNS)))
 	@passed=$$(cat $^ | grep -c ' RESET PASS '); \
 	echo "reset-sim: $$passed of $(words $(RESET_RUNS)) runs passed"; \
 	if [ $$passed -eq $(words $(RESET_RUNS)) ]; then echo "RESET PASS"; else echo "RESET FAIL"; exit 1; fi
+
+# Reset synchronizers on the RTL: every synchronized reset changes on an edge
+# of its clock, and an assertion split across an edge leaves no symbol open
+RESET_EDGE_DIR := $(SIM_BUILD)/reset_edge
+
+reset-edge-sim:
+	@mkdir -p $(RESET_EDGE_DIR)
+	@start=$$(date +%s.%N); \
+	$(SIM) $(SIM_FLAGS) --seed 1 --top reset_edge_tb --timescale 1ns/1ps \
+	  $(KIT_CELL_MODELS) $(MACRO_MODELS) $(RESET_RTL) tests/reset/reset_edge_tb.sv > $(RESET_EDGE_DIR)/reset_edge.log 2>&1; status=$$?; \
+	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	result=$$(grep -E '^RESET EDGE (PASS|FAIL)$$' $(RESET_EDGE_DIR)/reset_edge.log | tail -n 1); \
+	grep -E '^reset_edge:' $(RESET_EDGE_DIR)/reset_edge.log; \
+	printf 'reset-edge-sim: %.1f s\n' $$seconds; \
+	if [ $$status -ne 0 ] || [ "$$result" != "RESET EDGE PASS" ]; then \
+	  grep -v '^reset_edge:' $(RESET_EDGE_DIR)/reset_edge.log | tail -n 12; \
+	  echo "RESET EDGE FAIL (log: $(RESET_EDGE_DIR)/reset_edge.log)"; exit 1; \
+	fi; \
+	echo "RESET EDGE PASS"
