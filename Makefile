@@ -153,3 +153,4 @@ include flow/eco_spare.mk
 include flow/eco_metal.mk
 include flow/eco_sat.mk
 include flow/dense.mk
+include flow/dense21.mk

@@ -113,8 +113,9 @@ cell-mix: $(BUILD)/final.odb scripts/cell_mix.tcl
 
 # Everything from a clean checkout: the layout to GDS, the own checks and the
 # sign-off command, each run even when one before it fails; release 1.0, then
-# release 1.1, the 1.2 GHz grade, the spares, the saturating count and the
-# dense derivative, and every released DEF against its recorded hash
+# release 1.1, the 1.2 GHz grade, the spares, the saturating count, the
+# dense derivative and its mend, and every released DEF against its
+# recorded hash
 signoff: $(BUILD)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
@@ -127,6 +128,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
 	$(MAKE) --no-print-directory sat-signoff || status=1; \
 	$(MAKE) --no-print-directory dense-signoff || status=1; \
+	$(MAKE) --no-print-directory dense21-signoff || status=1; \
 	$(MAKE) --no-print-directory release-hashes || status=1; \
 	exit $$status
 

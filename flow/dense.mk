@@ -10,13 +10,20 @@
 ifndef DENSE_NESTED
 .PHONY: dense-src dense-model-tests dense-work dense-synth dense-place dense-timing dense-congestion dense-path-classes \
         dense-picture-units dense-global-route dense-final dense-spare dense-gds dense-check-floorplan dense-check-placed \
-        dense-ring-reach dense-clock-report dense-cell-mix dense-scan-sim dense-reset-sim dense-spare-report dense-checks \
+        dense-ring-reach dense-clock-report dense-cell-mix dense-scan-sim dense-reset-sim dense-reset-edge-sim dense-spare-report dense-checks \
         dense-equiv dense-equiv-final dense-early dense-power-sources dense-pin-table dense-skew-schedule dense-handoff \
         dense-picture dense-integration-tables dense-signoff dense-signoff-timing
 
+# Release 2.1 (flow/dense21.mk) runs these targets with its own build
+# folder, patches, configuration and outputs given on make's command line.
 DENSE_BUILD    := build/dense
 DENSE_SRC      := $(DENSE_BUILD)/src
 DENSE_PATCHES  := eco/clip_bins.patch eco/clip_sat.patch eco/dense_rev.patch
+DENSE_TARGET   := dense
+DENSE_CONFIG   := signoff/sic_dense.toml
+DENSE_DOC      := dense
+DENSE_SDC_DIR  := constraints
+DENSE_EXTRA_CHECKS :=
 DENSE_DESIGN   := $(DENSE_SRC)/design.json
 DENSE_RTL       = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DENSE_DESIGN)"))["files"]))')
 DENSE_NETLIST  := $(DENSE_BUILD)/synth/sic_top.v
@@ -31,17 +38,17 @@ DENSE_REPORTS  := $(DENSE_BUILD)/reports
 
 # The patched copy, made anew whenever a patch or a released source changes
 $(DENSE_BUILD)/src.sig: FORCE
-	$(call signature,$(DENSE_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f | sort),dense-src)
+	$(call signature,$(DENSE_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f | sort),$(DENSE_TARGET)-src)
 $(DENSE_DESIGN): $(DENSE_BUILD)/src.sig
 	@rm -rf $(DENSE_SRC) && mkdir -p $(DENSE_SRC)/tests
 	@cp -r rtl tb model design.json $(DENSE_SRC)/
 	@cp -r tests/model tests/cases $(DENSE_SRC)/tests/
 	@for patch in $(DENSE_PATCHES); do \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(DENSE_SRC) < $$patch || { echo "dense-src: $$patch does not apply exactly"; exit 1; }; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(DENSE_SRC) < $$patch || { echo "$(DENSE_TARGET)-src: $$patch does not apply exactly"; exit 1; }; \
 	done
 	@python3 $(DENSE_SRC)/tests/cases/gen_cases.py > $(DENSE_BUILD)/gen_cases.log 2>&1 || { tail -n 20 $(DENSE_BUILD)/gen_cases.log; exit 1; }
 	@python3 scripts/eco_design.py $(DENSE_SRC)/design.json $(DENSE_SRC) $(DENSE_DESIGN).new && mv $(DENSE_DESIGN).new $@
-	@echo "dense-src: $(DENSE_PATCHES) applied to a copy in $(DENSE_SRC)"
+	@echo "$(DENSE_TARGET)-src: $(DENSE_PATCHES) applied to a copy in $(DENSE_SRC)"
 dense-src: $(DENSE_DESIGN)
 
 dense-model-tests: $(DENSE_DESIGN)
@@ -51,8 +58,9 @@ dense-model-tests: $(DENSE_DESIGN)
 # removed, since a run may be working in it
 dense-work: $(DENSE_DESIGN)
 	@mkdir -p $(DENSE_WORK)/flow/settings $(DENSE_WORK)/tools $(DENSE_WORK)/signoff
-	@for entry in Makefile build constraints doc eco model models rtl scripts tb tests; do \
+	@for entry in Makefile build doc eco model models rtl scripts tb tests; do \
 	  ln -sfn $(CURDIR)/$$entry $(DENSE_WORK)/$$entry; done
+	@ln -sfn $(CURDIR)/$(DENSE_SDC_DIR) $(DENSE_WORK)/constraints
 	@ln -sfn $(CURDIR)/$(DENSE_DESIGN) $(DENSE_WORK)/design.json
 	@ln -sfn $(CURDIR)/$(DENSE_FILES) $(DENSE_WORK)/flow/dense
 	@for file in flow/*.tcl flow/*.mk flow/*.py flow/eco_clip flow/eco_spare flow/settings/*.tcl tools/*; do \
@@ -97,8 +105,8 @@ dense-path-classes: dense-work
 
 # The placed design by unit
 dense-picture-units: dense-place
-	$(if $(RUN),,$(error dense-picture-units: give the run that made the build, e.g. RUN=r13))
-	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(DENSE_BUILD)/detail_place.def doc/placement_units_dense.png \
+	$(if $(RUN),,$(error $(DENSE_TARGET)-picture-units: give the run that made the build, e.g. RUN=r13))
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(DENSE_BUILD)/detail_place.def doc/placement_units_$(DENSE_DOC).png \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --title "run $(RUN), detailed placement"
 
 # The project's own checks on the derivative's database, as it stands: make
@@ -137,6 +145,9 @@ dense-scan-sim: dense-work
 dense-reset-sim: dense-work
 	@rm -rf $(DENSE_BUILD)/simchecks/reset
 	@$(DENSE_MAKE) $(DENSE_HELD) reset-sim
+dense-reset-edge-sim: dense-work
+	@rm -rf $(DENSE_BUILD)/simchecks/reset_edge
+	@$(DENSE_MAKE) $(DENSE_HELD) RESET_RTL="$(DENSE_RTL)" reset-edge-sim
 
 # The spare report of the derivative's groups
 DENSE_SPARE_REPORT := $(DENSE_SPARE)/reports/spare_report.txt
@@ -157,6 +168,7 @@ dense-checks: dense-work
 	$(MAKE) --no-print-directory dense-reset-sim || status=1; \
 	$(MAKE) --no-print-directory dense-spare-report || status=1; \
 	$(MAKE) --no-print-directory dense-equiv-final || status=1; \
+	for check in $(DENSE_EXTRA_CHECKS); do $(MAKE) --no-print-directory dense-$$check || status=1; done; \
 	exit $$status
 
 # Equivalence: the placed netlist (as CI runs it) and release 2.0's final
@@ -168,7 +180,7 @@ dense-equiv-final: dense-work
 
 # Constraints, taps and placement on the placed design, as CI runs them
 dense-early: dense-place
-	signoff run signoff/sic_dense.toml -j $(THREADS) --early $(DENSE_BUILD)/detail_place.def --out $(DENSE_SIGNOFF)_early
+	signoff run $(DENSE_CONFIG) -j $(THREADS) --early $(DENSE_BUILD)/detail_place.def --out $(DENSE_SIGNOFF)_early
 
 # The derivative's supply feed points (writes signoff/power_dense.toml)
 dense-power-sources: dense-work
@@ -183,29 +195,29 @@ dense-pin-table: $(BUILD)/final.odb scripts/pin_table.py
 
 # Hand-off views of release 2.0, in a folder of their own, with its skew schedule
 dense-skew-schedule: dense-clock-report
-	sed 's/(make skew-schedule)/(make dense-skew-schedule)/' $(DENSE_SPARE)/reports/skew_schedule.csv > $(DENSE_SCHEDULE)
+	sed 's/(make skew-schedule)/(make $(DENSE_TARGET)-skew-schedule)/' $(DENSE_SPARE)/reports/skew_schedule.csv > $(DENSE_SCHEDULE)
 dense-handoff: dense-work
 	@$(DENSE_SPARE_MAKE) VIEWS=$(DENSE_VIEWS) check-abstract
 	cp $(DENSE_SCHEDULE) $(DENSE_VIEWS)/skew_schedule.csv
 
 # The routed layout with its spare groups marked (doc/layout_dense.png is
-# this target's output)
+# this target's output, doc/layout_dense21.png release 2.1's)
 dense-picture: dense-work flow/picture.tcl scripts/thumbnail.py scripts/mark_spares.py
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(DENSE_SPARE)/final.def PICTURE_PNG=$(DENSE_SPARE)/final_full.ppm \
 	$(OPENROAD) flow/picture.tcl > $(DENSE_SPARE)/doc_picture.log 2>&1
 	@python3 scripts/mark_spares.py $(DENSE_SPARE)/final_full.ppm $(DENSE_SPARE)/final.def $(DENSE_SPARE)/final_marked.ppm
-	@python3 scripts/thumbnail.py $(DENSE_SPARE)/final_marked.ppm doc/layout_dense.png 4
+	@python3 scripts/thumbnail.py $(DENSE_SPARE)/final_marked.ppm doc/layout_$(DENSE_DOC).png 4
 
 # The integration notes' figure tables of release 2.0, from its build and
 # sign-off, and the table of its spare groups
 dense-integration-tables: scripts/spare_table.py scripts/integration_tables.py
-	$(if $(RUN),,$(error dense-integration-tables: give the run that made the build, e.g. RUN=r13))
+	$(if $(RUN),,$(error $(DENSE_TARGET)-integration-tables: give the run that made the build, e.g. RUN=r13))
 	@cp $(DENSE_BUILD)/scan_chains.tsv $(DENSE_SPARE)/scan_chains.tsv
 	@$(DENSE_SPARE_MAKE) RUN=$(RUN) SIGNOFF_REPORT=$(DENSE_SIGNOFF)/report.json \
-	  INTEGRATION_FIGURES=doc/integration_figures_dense.rst INTEGRATION_TARGET=dense-integration-tables \
+	  INTEGRATION_FIGURES=doc/integration_figures_$(DENSE_DOC).rst INTEGRATION_TARGET=$(DENSE_TARGET)-integration-tables \
 	  port-timing integration-tables
 	python3 scripts/spare_table.py --def $(DENSE_SPARE)/final.def --groups $(DENSE_SPARE)/spare_groups.tsv \
-	  --settings flow/settings/eco_spare.tcl --run $(RUN) --target dense-integration-tables --output doc/integration_dense_spares.rst
+	  --settings flow/settings/eco_spare.tcl --run $(RUN) --target $(DENSE_TARGET)-integration-tables --output doc/integration_$(DENSE_DOC)_spares.rst
 
 # Release 2.0's final DEF joins the released hashes once recorded
 release-hashes: dense-gds
@@ -214,8 +226,8 @@ release-hashes: dense-gds
 dense-signoff: dense-gds
 	@status=0; \
 	$(MAKE) --no-print-directory dense-checks || status=1; \
-	signoff run signoff/sic_dense.toml -j $(THREADS) --out $(DENSE_SIGNOFF) || status=1; \
+	signoff run $(DENSE_CONFIG) -j $(THREADS) --out $(DENSE_SIGNOFF) || status=1; \
 	exit $$status
 dense-signoff-timing: dense-gds
-	signoff run signoff/sic_dense.toml -j $(THREADS) --only slack,electrical --out $(DENSE_SIGNOFF)_timing
+	signoff run $(DENSE_CONFIG) -j $(THREADS) --only slack,electrical --out $(DENSE_SIGNOFF)_timing
 endif
