@@ -20,4 +20,7 @@ ifndef DENSE_NESTED
 .PHONY: $(addprefix dense21-,$(DENSE21_TARGETS))
 $(addprefix dense21-,$(DENSE21_TARGETS)): dense21-%:
 	@$(MAKE) --no-print-directory dense-$* $(DENSE21_SETTINGS)
+
+# Release 2.1's final DEF joins the released hashes once recorded
+release-hashes: dense21-gds
 endif

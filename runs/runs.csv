@@ -42,3 +42,6 @@ r13,2026-12-25,2b99805,signoff,24.0,0,3456.4,10.3,14,0,8918.8,"release 2.0: port
 r13-release,2026-12-25,2249c17,signoff,24.0,0,3456.4,10.3,14,0,8918.8,"release run (--release) of sic_dense on the r13 database: SIGNOFF PASS, 30 passed, record 19 of 19, goals 4 of 4, faults 6 of 6, nothing open; views in build/views_dense, 72 abstract comparisons within 0.63 ps, LEF check passed"
 r13-clone,2026-12-25,2b99805,signoff,24.0,0,3456.4,10.3,14,0,8918.8,"fresh clone of 2b99805, no build, make signoff THREADS=8 in 11,397 s: SIGNOFF PASS sic 30, sic_clip 30, sic_1200 31, sic_spare 31, sic_sat 31 passed, own checks passed, five DEFs equal to their hashes; release 2.0's DEF equal to the hash recorded later (cdc2e21a...), its sign-off SIGNOFF FAIL on the record check alone (29 passed) since the commit held no record of sic_dense; the figures here are release 2.0's"
 r13-final-clone,2026-12-25,348c1e5,signoff,24.0,0,3456.4,10.3,14,0,8918.8,"fresh clone of 348c1e5, no build, make signoff THREADS=8 in 10,549 s with no other run: SIGNOFF PASS sic 30, sic_clip 30, sic_1200 31, sic_spare 31, sic_sat 31 and sic_dense 30 passed (record 19 of 19, faults 6 of 6), own checks passed, all six final DEFs equal to their hashes (release 2.0's cdc2e21a...); the figures here are release 2.0's"
+r14a,2026-12-25,uncommitted,finish,15.4,0,3431.8,10.6,17,0,,"release 2.1's first design (context requests served oldest first, the stale timer for waiting partners) laid out in release 2.0's floorplan after two stopped tries (unconstrained reset endpoints at global placement; constraints that synthesis could not read): layout tool's final figures, detailed route 0 violations; a sign-off run of the checks that need no bench passed slack, crossings, LVS and eight more before it was stopped; replaced once the bench showed one late leakage keeping later leakages late under load"
+r14,2026-12-25,d96d99c,signoff,24.7,0,3611.7,4.4,15,0,8810.8,"release 2.1: partner data 0 to 7 indices behind the last receive start dropped and counted, pairing kept while CTRL.EN is 0, two-flop reset synchronizers asserting on a clock edge, INFO.REV = 4; 50,449 cells, 70.0% at first placement; global route 15 edges one track over, detailed route 0 violations; clk_core insertion 273.3 ps, skew 30.4/22.8/20.3 ps; 41 spare groups (738 cells); own checks passed, reset edge simulation passed; whole sign-off with --record: SIGNOFF PASS, 29 passed, faults 9 of 9; final DEF 7d5c6ea3..., the same from a second build after the RTL assertions' change"
+r14-release,2026-12-25,d96d99c,signoff,24.7,0,3611.7,4.4,15,0,8810.8,"release run (--release) of sic_dense21 on the r14 database: SIGNOFF PASS, 30 passed, record 19 of 19, goals 4 of 4, faults 9 of 9, nothing open; views in build/views_dense21, 72 abstract comparisons within 0.76 ps, LEF check passed; placed setup +17.4 ps with ideal clocks (make dense21-timing)"

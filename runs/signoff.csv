@@ -67,6 +67,23 @@ sic_dense,setup_slack_ns,0.023962
 sic_dense,synth_cells,50897
 sic_dense,timed_endpoints,43776
 sic_dense,wire_length_um,402512
+sic_dense21,bench_latency_cycles,13516
+sic_dense21,bench_power_from_ns,20701
+sic_dense21,bench_power_to_ns,77315
+sic_dense21,bench_symbol_cycles,7964
+sic_dense21,cell_area_um2,8810.77
+sic_dense21,core_area_um2,32874
+sic_dense21,die_area_um2,33678.5
+sic_dense21,excepted_endpoints,486
+sic_dense21,exceptions,15
+sic_dense21,hold_slack_ns,0.004359
+sic_dense21,max_delays_ns,0.888889
+sic_dense21,period_ns,0.888889
+sic_dense21,power_mw,72.556
+sic_dense21,setup_slack_ns,0.024675
+sic_dense21,synth_cells,50440
+sic_dense21,timed_endpoints,43806
+sic_dense21,wire_length_um,398941
 sic_sat,bench_latency_cycles,13516
 sic_sat,bench_power_from_ns,20701
 sic_sat,bench_power_to_ns,77315
