@@ -135,8 +135,13 @@ run r13 release 2.0's first placement.
      - high
      - Transmit data without a receive partner is dropped after 20,068
        cycles, and while the receive stream is idle transmit beats are
-       taken and dropped.
-     - bench ``test=outage``
+       taken and dropped. Releases up to 2.0 left data that waited at a
+       port for a context untimed, and let partner streams run ahead while
+       CTRL.EN was 0; release 2.1 drops partner data as soon as the receive
+       stream has passed its index, and keeps the lead limit while
+       disabled (run r14).
+     - bench ``test=outage``; from release 2.1 also ``test=partner`` and
+       ``test=lead``
    * - S3
      - With no rule for a missing partner, a stopped transmit stream fills
        the ring and stops the uplink.

@@ -363,6 +363,55 @@ dense-integration-tables RUN=r13``).
 
 .. include:: integration_dense_spares.rst
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with its symbol pairing and reset synchronizers
+mended (:doc:`interface`, Release 2.1: pairing and reset mend). INFO.REV
+reads 4 (0x51C0_0406 with LANES = 6). Registers, ports and port budgets
+are release 2.0's, and so are the outline, pin places, keep-out, macro
+places, supply straps and feed points, since the layout is made anew by
+release 2.0's floorplan scripts and settings. The clock trees, their mean
+arrivals, the scan chains and the spare groups are new. Its views come
+from the layout of run r14 (``make dense21-handoff`` writes them into
+``build/views_dense21``), and its figure tables are in
+``doc/integration_figures_dense21.rst`` (``make dense21-integration-tables
+RUN=r14``, from r14's sign-off).
+
+For the SoC, three things change besides INFO:
+
+* Each reset takes effect two edges of each domain's clock after its pin
+  falls, and the ports refuse transfers from the third edge. The reset pins
+  keep their minimum lengths and stay asynchronous, and the block's
+  timing of them is still one clk_core period from the pin to the first
+  synchronizer stage.
+* The transmit DFE may lead the receive stream while CTRL.EN is 0 only as
+  far as while it is 1, so its tready can fall while the canceller is
+  disabled.
+* Partner data whose receive symbol is missing or has left is dropped
+  as soon as the receive stream has passed it, and counted in ERR_STALE.
+
+.. include:: integration_figures_dense21.rst
+   :start-after: .. part ports
+   :end-before: .. end ports
+
+.. include:: integration_figures_dense21.rst
+   :start-after: .. part clocks
+   :end-before: .. end clocks
+
+.. include:: integration_figures_dense21.rst
+   :start-after: .. part power
+   :end-before: .. end power
+
+Release 2.1's scan chains are laid out anew: eight chains of 1,276 to
+1,277 flops with two lockup latches (chains 6 and 7), in the order of
+``build/dense21/scan_chains.tsv``. They hold the twelve reset
+synchronizer flops, which release 2.0 kept off its chains. The spare
+groups follow release 1.3's rules (``make dense21-integration-tables
+RUN=r14``).
+
+.. include:: integration_dense21_spares.rst
+
 Outline and layers
 ------------------
 
@@ -570,7 +619,9 @@ Resets
 Each reset pin is asynchronous and active low, and is synchronized inside
 (asserted at once, released two clock edges after the pin rises). The two
 sides of every crossing are reset together, because each side's
-synchronizer takes the AND of both domains' reset pins.
+synchronizer takes the AND of both domains' reset pins. Release 2.1
+asserts each reset two clock edges after its pin falls, each side of a
+crossing on its own clock (Release 2.1, above).
 
 .. list-table:: Reset pins
    :header-rows: 1

@@ -3,14 +3,16 @@ Interface
 
 This document says what is seen at the canceller's ports and registers.
 The arithmetic and the symbol handling that produce it are in
-:doc:`specification`. It covers releases 1.0 to 1.4 and 2.0, which have
-the same ports. Release 1.1 adds the clipped-bin count CLIP_BINS to the
+:doc:`specification`. It covers releases 1.0 to 1.4, 2.0 and 2.1, which
+have the same ports. Release 1.1 adds the clipped-bin count CLIP_BINS to the
 register map and sets INFO.REV to 1. Release 1.2 is release 1.1 with
 clk_core at 1.2 GHz. Release 1.3 is release 1.1 with spare cells added to
 its layout, and it has release 1.1's function. Release 1.4 is release 1.3
 with CLIP_BINS stopping at 0xFFFF and INFO.REV at 2. Release 2.0 has
-release 1.4's function with INFO.REV at 3, laid out in a smaller outline.
-The last three sections say what releases 1.2, 1.4 and 2.0 change.
+release 1.4's function with INFO.REV at 3, laid out in a smaller outline,
+and release 2.1 is release 2.0 with its symbol pairing and reset
+synchronizers mended and INFO.REV at 4. The last four sections say what
+releases 1.2, 1.4, 2.0 and 2.1 change.
 
 Ports
 -----
@@ -211,13 +213,14 @@ has ended.
      - RO
      - 0x51C0_RRLL
      - bits 7:0 LANES, bits 15:8 REV (0 in release 1.0, 1 in releases
-       1.1 to 1.3, 2 in release 1.4, 3 in release 2.0), bits 31:16 0x51C0
+       1.1 to 1.3, 2 in release 1.4, 3 in release 2.0, 4 in release 2.1),
+       bits 31:16 0x51C0
    * - 0x02C
      - CLIP_BINS
      - RO
      - 0
      - bits 15:0, bins sent on ul that clipped; wraps in releases 1.1 to
-       1.3 and stops at 0xFFFF in releases 1.4 and 2.0 (unmapped in
+       1.3 and stops at 0xFFFF in releases 1.4, 2.0 and 2.1 (unmapped in
        release 1.0)
    * - 0x800 + 8w
      - KERNEL_LO
@@ -252,7 +255,7 @@ Kernel memory content is unknown after power-up and is kept by every reset.
 STATUS.CORE_RESET is set while clk_core is in reset, and after a reset of
 clk_core or clk_apb until the first status snapshot after it. The counters
 and EST_CYCLES count since the last core reset and wrap at 16 bits (except
-CLIP_BINS in releases 1.4 and 2.0, which stops at 0xFFFF). A read returns
+CLIP_BINS in releases 1.4, 2.0 and 2.1, which stops at 0xFFFF). A read returns
 a snapshot taken at most 10 clk_apb cycles before the read completes. The APB side keeps its copy of the snapshot through a
 reset of clk_core alone, so until the first snapshot after that reset the
 counters and EST_CYCLES still read their values from before it, while
@@ -282,7 +285,8 @@ sent unchanged (ul_tuser[0] = 0) carries its receive bins, so it never adds
 to the count.
 
 CLIP_BINS is cleared by every reset of clk_core, wraps at 16 bits in
-releases 1.1 to 1.3 and stops at 0xFFFF in releases 1.4 and 2.0, and reaches the APB side in the status snapshot with the other counters. A read
+releases 1.1 to 1.3 and stops at 0xFFFF in releases 1.4, 2.0 and 2.1, and
+reaches the APB side in the status snapshot with the other counters. A read
 returns the count that the core held when that snapshot was taken, the
 same moment as the other counters of the snapshot. The resets act on it as
 on the other counters. After a reset of clk_core alone, for example, it
@@ -290,7 +294,7 @@ reads the count from before the reset until the first snapshot after it,
 and from then on the count since the reset. A cancelled symbol whose bins
 all clip adds 792, so 83 such symbols wrap the count in releases 1.1 to
 1.3, and software that reads it less often cannot tell how many times it
-wrapped. In releases 1.4 and 2.0 the same symbols take the count to
+wrapped. In releases 1.4, 2.0 and 2.1 the same symbols take the count to
 0xFFFF, where it holds until the next reset of clk_core (see Release 1.4:
 CLIP_BINS stops at 0xFFFF).
 
@@ -305,14 +309,16 @@ Software reads INFO before it touches 0x02C. With REV = 0 (release 1.0),
 REV = 1 (releases 1.1, 1.2 and 1.3, which have the same function), a read
 of 0x02C returns the count, which wraps at 16 bits, and a write gets
 apb_pslverr and changes nothing, as for every read-only register. With
-REV = 2 (release 1.4) or REV = 3 (release 2.0), 0x02C is read and
-written the same way, and the count stops at 0xFFFF. At LANES = 6, for
-example, INFO reads 0x51C0_0006 in release 1.0, 0x51C0_0106 in releases
-1.1 to 1.3, 0x51C0_0206 in release 1.4 and 0x51C0_0306 in release 2.0.
-Software cannot tell releases 1.1, 1.2 and 1.3 apart by their registers
-(see Release 1.2: the 1.2 GHz speed grade). Releases 1.4 and 2.0 behave
-the same at every port and register except INFO, so REV is the only way
-to tell them apart.
+REV = 2 (release 1.4), REV = 3 (release 2.0) or REV = 4 (release 2.1),
+0x02C is read and written the same way, and the count stops at 0xFFFF. At
+LANES = 6, for example, INFO reads 0x51C0_0006 in release 1.0, 0x51C0_0106
+in releases 1.1 to 1.3, 0x51C0_0206 in release 1.4, 0x51C0_0306 in release
+2.0 and 0x51C0_0406 in release 2.1. Software cannot tell releases 1.1,
+1.2 and 1.3 apart by their registers (see Release 1.2: the 1.2 GHz speed
+grade). Releases 1.4 and 2.0 behave the same at every port and register
+except INFO, so REV is the only way to tell them apart. Release 2.1
+differs from release 2.0 in its stream rules and reset timing as well
+(see Release 2.1: pairing and reset mend).
 
 Requests that meet
 ------------------
@@ -361,7 +367,7 @@ complete.
        bound given under Registers, and its fields are consistent with each
        other. CLIP_BINS
        holds the bins of a beat from the clk_core cycle after ul takes
-       it. In releases 1.4 and 2.0 a beat that meets a count near
+       it. In releases 1.4, 2.0 and 2.1 a beat that meets a count near
        0xFFFF adds only the bins that are left, and the count then
        holds. Under full clipping it reaches 0xFFFF about 0.74 ms after a
        core reset, so software that reads it less often than that sees
@@ -481,3 +487,47 @@ in time are release 1.1's. The layout is new. The outline is the slot,
 holds release 1.4's pins in the same order and spacing, and each group of
 them is moved as a whole along its edge. The groups' places are given in
 :doc:`specification` (Pins, under Release 2.0: the dense derivative).
+
+Release 2.1: pairing and reset mend
+-----------------------------------
+
+Release 2.1 is release 2.0 with two stream rules and the reset timing
+mended, for the SoC's slot of release 2.0. Everything above that holds for
+release 2.0 holds for release 2.1, except what this section says. INFO.REV
+reads 4, so INFO reads 0x51C0_04LL (0x51C0_0406 at LANES = 6). No register
+is added or moved, and the ports, pins, outline and budgets are release
+2.0's.
+
+The stream rules change in two places. The reasons are given in
+:doc:`specification` (Release 2.1: pairing and reset mend).
+
+* Observation and transmit data for a receive symbol that has already
+  started, and that find no context of it because that symbol is missing
+  or has left, are taken and dropped from their first beat and counted in
+  ERR_STALE, once for each stream's symbol. Data that opened a context
+  before the receive stream passed it is dropped, and counted once, when
+  the next receive symbol starts, or 20,068 cycles after the context
+  opened if that comes first. So the partners of a missing receive symbol
+  are dropped about one receive line after it was due, and the symbols
+  behind them are paired as usual. Data that leads the receive stream
+  still waits for a context, also while ul_tready is held low.
+* While CTRL.EN is 0, the transmit DFE may lead the receive stream exactly
+  as far as while it is 1: its tready falls while its next symbol finds no
+  free ring slot (leakage) or no free buffer (reference). Its beats and the
+  observation beats are still taken and dropped. A receive symbol whose
+  partners started while EN was 0 leaves unchanged, and counts in
+  ERR_PARTNER if it latched EN = 1.
+
+Each reset now takes effect on the second rising edge of each domain's
+clock after its pin falls, where release 2.0 took it at once. The release
+is unchanged, two edges after the pin rises. At the ports this means:
+
+* rx_tready and obs_tready are low from the third rising edge of clk_fe
+  after a pin that resets their FIFO falls, tx_ref_tready, tx_lkg_tready
+  and ul_tvalid from the third rising edge of clk_core after rst_core_n
+  falls, and apb_pready from the third rising edge of clk_apb after
+  rst_apb_n falls. A beat taken before then is dropped with everything in
+  flight.
+* STATUS.CORE_RESET sets two clk_apb edges after rst_core_n falls, so a
+  read that completes in those two cycles still returns it clear.
+* The minimum reset lengths are unchanged.

@@ -230,7 +230,9 @@ free slot and buffer allow, and this is the lead limit: symbol n+1's
 reference is taken once the estimate that last used its buffer is done,
 and its leakage once the ring has a free slot. At the shortest symbol's
 cadence with aligned streams, a lead of one symbol is taken without wait
-(see Cycle budget).
+(see Cycle budget). Release 2.1 holds the lead limit while the canceller
+is disabled too, and drops partner data whose receive symbol has already
+started at once (Release 2.1: pairing and reset mend).
 
 Receive time and deadlines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,7 +462,9 @@ scan_mode = 1 switches every domain's root mux to scan_clk, scan_en = 1,
 and each reset synchronizer passes its reset pin straight through.
 
 Each domain has an active-low asynchronous reset pin, synchronized inside
-(asserted at once, released two clock edges after the pin rises).
+(asserted at once, released two clock edges after the pin rises; release
+2.1 asserts it two clock edges after the pin falls, see Release 2.1:
+pairing and reset mend).
 Functional registers use synchronous reset, because the kit's scan flops
 have no reset pin. The two sides of every crossing (both FIFOs, every
 handshake) are reset together: each side's synchronizer takes the AND of
@@ -2293,3 +2297,179 @@ workload power is 72.8 mW, as in release 1.4, and the static drop is
 spare stage placed 39 groups (702 cells), and every logic cell lies
 within 25 um of one. These figures rest on the SRAMs' typical-only models
 and are estimates where those models enter.
+
+Release 2.1: pairing and reset mend
+-----------------------------------
+
+Release 2.1 is release 2.0 with three defects mended. Two are in how the
+sequencer handles partner data that finds no receive symbol, and one is in
+how the reset synchronizers assert. INFO.REV reads 4. The change is one
+patch to the RTL and the bench, ``eco/pairing_resets.patch``, which make
+applies after release 2.0's three patches to a copy in
+``build/dense21/src``. The layout is new, made by release 2.0's floorplan
+scripts and settings, and the limits are release 2.0's
+(``signoff/sic_dense.limits.toml``). Release 2.0 is unchanged, and
+everything that this section does not name is as in release 2.0. What
+software and the SoC see is given in :doc:`interface` (Release 2.1:
+pairing and reset mend).
+
+Partner data without a receive symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 a partner symbol whose index has no live context asks for
+a new one, and the receive stream wins every such request. Under
+back-pressure the receive stream is waiting whenever a slot frees, so the
+partners of a missing receive symbol wait at their ports, and nothing
+times a symbol that waits there. The partner symbols behind them wait too,
+and their own receive symbols leave unchanged, until the receive symbol 16
+indices later opens a context with the same 4-bit index. The waiting
+partners join it, and that symbol leaves cancelled with another symbol's
+leakage estimate. A partner that comes after its receive symbol has left
+waits in the same way.
+
+Release 2.1 tells such data apart by the receive stream's progress. The
+sequencer keeps the index of the last receive symbol that started. Every
+stream sends its symbols in the receive stream's order, and the partner
+streams lead the receive stream by at most three symbols (one for each
+context), so a partner index that is 0 to 7 behind the last receive
+index, modulo 16, belongs to a receive symbol that has already started.
+
+* A partner symbol whose first beat finds no context with its index while
+  that index is 0 to 7 behind is taken and dropped from its first beat,
+  and counted once in ERR_STALE.
+* A context that holds no receive symbol is discarded, and counted once in
+  ERR_STALE, as soon as its index is 0 to 7 behind, or when it goes stale
+  20,068 cycles after it opened, whichever comes first.
+
+Partner data that leads the receive stream still waits for a context, or
+in one, as in release 2.0, also while ul_tready holds the receive stream
+back, since its receive symbol may still come. The partners of a missing
+receive symbol are therefore dropped when the next receive symbol starts,
+one receive line (1,813 cycles) later at the line rate, and the partner
+symbols behind them find their own contexts. A partner that comes after
+its receive symbol has left is dropped at its first beat.
+
+Partners while the canceller is disabled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 every partner symbol that starts while CTRL.EN is 0 in the
+core is taken and dropped at once, whatever the receive stream does, so
+the partner streams run ahead of the receive stream at their sources'
+rate. When EN returns to 1, partner symbols far ahead open contexts by
+their 4-bit index and meet later receive symbols with that index.
+
+In release 2.1 partner symbols pair by index while EN is 0 as they do
+while it is 1. One that finds its context joins it, and one that finds
+none opens one, which needs a free slot and buffer as when enabled. Their
+beats are taken and dropped, and a context that opens while EN is 0 is
+decided uncancelled at once and holds no buffer. The lead limit of Pairing
+therefore holds while the canceller is disabled too. A receive symbol that
+joins such a context leaves unchanged, and counts in ERR_PARTNER if it
+latched EN = 1. A partner symbol that starts while EN is 0 and finds a
+context is dropped, as in release 2.0 (Configuration latching).
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 each reset synchronizer asserts its reset at once, by an
+asynchronous clear of its two flops, and releases it two clock edges after
+the pin rises. The synchronized clk_fe reset in clk_core also ends the
+open receive and observation symbols in the sequencer, which it does not
+reset, and an assertion that arrives between two clock edges can reach
+one register's input before an edge and another's after it. With the
+receive framer's open flag cleared at one edge and its end report missed,
+the open receive symbol never ends, its context neither completes nor is
+discarded, and no later symbol leaves until a core reset. The core side of
+the kernel and configuration handshakes has the same form under
+rst_apb_n, where a kernel word that arrives in that cycle can be written
+with part of its address or data cleared.
+
+In release 2.1 each synchronizer is two plain flops of its domain that
+sample the pin, so the reset asserts two clock edges after the pin falls
+and releases two edges after it rises, and every register of the domain,
+reset by it or not, sees it change at the same edge. No functional
+register has an asynchronous reset pin, so nothing is lost by this. The
+two sides of a crossing now enter reset each on its own clock, and the
+slower side may run on for up to two of its cycles while the faster one is
+already in reset. A handshake's source therefore holds its word while it
+is in reset, so that a word that crosses in that time is one that was
+sent. The minimum reset lengths are unchanged. Each covers three periods
+of the slowest clock that the reset reaches, so every synchronizer samples
+the pin low at least twice. The synchronizer flops are now ordinary scan
+flops on the chains, and in shift mode each synchronizer still passes its
+pin straight through.
+
+The reset pins now reach the D input of each synchronizer's first stage.
+Release 2.1's constraints (``constraints/dense21``) are release 2.0's with
+one file more, ``resets.sdc``, which gives the pins a clocked start (an
+input delay of 0 against clk_core) for the bound of one clk_core period
+that ``crossings.sdc`` sets on them. Their hold check stays false, and the
+pins stay asynchronous to every clock.
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+``flow/dense21.mk`` runs each of release 2.0's targets as
+``dense21-NAME`` on release 2.1's build folder (``build/dense21``),
+patches, constraints, configuration and outputs, so no file that release
+2.0 reads changes. The floorplan, macros, pins, grid, feed points
+(``signoff/power_dense.toml``) and pin table are release 2.0's, and the
+floorplan check holds release 2.1 to them. ``make dense21-checks`` runs
+release 2.0's own checks on release 2.1's database and adds the reset edge
+simulation (``make dense21-reset-edge-sim``, ``tests/reset/reset_edge_tb.sv``).
+It holds every synchronized reset to the second rising edge of its own
+clock after its pin, and replays the split assertion of release 2.0 in the
+receive framer: when the clk_fe reset reaches clk_core between two edges,
+the framer's end report sees it one edge late. On release 2.0 the receive
+stream then stops for good, and on release 2.1 the test never needs to
+split.
+
+Release 2.1 has its own sign-off configuration
+(``signoff/sic_dense21.toml``). It includes release 2.0's limits and feed
+points, keeps its modes, macros and crossings, with release 2.1's
+constraints, and reads release 2.1's patched copy and its synthesis. Every
+layer is new, so it has no [frozen] table. It plants the faults below, and
+each must make its check fail.
+
+.. list-table:: Planted faults of release 2.1
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Fault
+     - What it changes
+     - Check that must fail
+   * - dense21_rev_three
+     - INFO.REV is left at 3 in the patched copy.
+     - bench
+   * - pairing_no_passed
+     - Partner data whose receive symbol has started is kept waiting, as
+       in release 2.0.
+     - bench
+   * - pairing_disabled_drop
+     - Partner symbols are dropped at once while CTRL.EN is 0, as in
+       release 2.0.
+     - bench
+   * - reset_assert_at_once
+     - The reset synchronizers assert at once, as in release 2.0.
+     - reset edge simulation
+   * - dense21_keepout_shrunk, dense21_pins_swapped,
+       dense21_bank2_flipped, dense21_window_far,
+       dense21_spare_group_removed
+     - Release 2.0's floorplan, ring reach and spare faults, on release
+       2.1's layout.
+     - floorplan check, ring read reach, spare report
+
+Results
+~~~~~~~
+
+Run r14 routed release 2.1 with no violation and signed it off
+(``runs/r14_mend.rst``). At SS the setup slack is +24.7 ps in func and
++3,612 ps in shift. The hold slack is +10.2 ps in func at FF, and +4.4 ps
+at worst, on a port input in shift at FF. The clk_core tree reaches its
+registers in 273.3 ps at SS with 30.4 ps of skew, and the scheduled
+offsets are at most 59.3 ps and within 7.6 ps of plan. The workload power
+is 72.6 mW and the static drop 2.05% on VDD and 1.47% on VSS, as in
+release 2.0. The spare stage placed 41 groups (738 cells). The bench's
+cycle figures are release 2.0's (7,964 symbol cycles, 13,516 latency
+cycles), and with input back to back and one receive symbol missing,
+every later symbol left cancelled.
