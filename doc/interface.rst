@@ -528,6 +528,8 @@ is unchanged, two edges after the pin rises. At the ports this means:
   falls, and apb_pready from the third rising edge of clk_apb after
   rst_apb_n falls. A beat taken before then is dropped with everything in
   flight.
-* STATUS.CORE_RESET sets two clk_apb edges after rst_core_n falls, so a
-  read that completes in those two cycles still returns it clear.
+* STATUS.CORE_RESET is set from the second clk_apb edge after rst_core_n
+  falls. A read returns the value from the edge before the one that ends
+  it, so a read that ends at one of the first three clk_apb edges after the
+  pin falls may still return it clear.
 * The minimum reset lengths are unchanged.
