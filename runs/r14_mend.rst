@@ -240,3 +240,19 @@ What failed or went unchecked
   interface states but the block cannot check: every stream sends its
   symbols in the receive stream's order, and receive symbols do not skip
   eight or more indices at once.
+
+Clones
+------
+
+Fresh clones with no build checked the result (``runs/r14_clone_report.txt``).
+A clone of commit a0108c4 ran ``make dense21-signoff`` (THREADS=8) in
+3,473 s: the own checks passed, the whole sign-off of
+``signoff/sic_dense21.toml`` ended ``SIGNOFF PASS`` with 30 passed, record
+19 of 19 and faults 9 of 9, and its final DEF is 7d5c6ea3..., byte for
+byte the released build's. A second clone of a0108c4 ran ``make dense-gds``,
+and release 2.0's final DEF came out cdc2e21a..., its recorded hash, so the
+targets that release 2.1 shares with release 2.0 left it as it was. A
+clone of commit 1f5c046 started ``make signoff`` for all seven releases:
+releases 1.0 and 1.1 ended ``SIGNOFF PASS`` (30 and 30 passed), and the
+run was stopped during release 1.2, since the rest would not have finished
+in the time left. Releases 1.2, 1.3 and 1.4 were not rebuilt in this run.

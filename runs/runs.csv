@@ -45,3 +45,4 @@ r13-final-clone,2026-12-25,348c1e5,signoff,24.0,0,3456.4,10.3,14,0,8918.8,"fresh
 r14a,2026-12-25,uncommitted,finish,15.4,0,3431.8,10.6,17,0,,"release 2.1's first design (context requests served oldest first, the stale timer for waiting partners) laid out in release 2.0's floorplan after two stopped tries (unconstrained reset endpoints at global placement; constraints that synthesis could not read): layout tool's final figures, detailed route 0 violations; a sign-off run of the checks that need no bench passed slack, crossings, LVS and eight more before it was stopped; replaced once the bench showed one late leakage keeping later leakages late under load"
 r14,2026-12-25,d96d99c,signoff,24.7,0,3611.7,4.4,15,0,8810.8,"release 2.1: partner data 0 to 7 indices behind the last receive start dropped and counted, pairing kept while CTRL.EN is 0, two-flop reset synchronizers asserting on a clock edge, INFO.REV = 4; 50,449 cells, 70.0% at first placement; global route 15 edges one track over, detailed route 0 violations; clk_core insertion 273.3 ps, skew 30.4/22.8/20.3 ps; 41 spare groups (738 cells); own checks passed, reset edge simulation passed; whole sign-off with --record: SIGNOFF PASS, 29 passed, faults 9 of 9; final DEF 7d5c6ea3..., the same from a second build after the RTL assertions' change"
 r14-release,2026-12-25,d96d99c,signoff,24.7,0,3611.7,4.4,15,0,8810.8,"release run (--release) of sic_dense21 on the r14 database: SIGNOFF PASS, 30 passed, record 19 of 19, goals 4 of 4, faults 9 of 9, nothing open; views in build/views_dense21, 72 abstract comparisons within 0.76 ps, LEF check passed; placed setup +17.4 ps with ideal clocks (make dense21-timing)"
+r14-clone,2026-12-25,a0108c4,signoff,24.7,0,3611.7,4.4,15,0,8810.8,"fresh clone of a0108c4, no build, make dense21-signoff THREADS=8 in 3,473 s: own checks passed, SIGNOFF PASS sic_dense21 30 passed, record 19 of 19, faults 9 of 9, final DEF 7d5c6ea3... as released; a second clone of a0108c4 rebuilt release 2.0 (make dense-gds) to its recorded DEF cdc2e21a...; a clone of 1f5c046 running make signoff for all seven releases reached SIGNOFF PASS for sic (30) and sic_clip (30) and was stopped during release 1.2 for want of time"
