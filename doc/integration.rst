@@ -381,7 +381,9 @@ RUN=r14``, from r14's sign-off).
 For the SoC, three things change besides INFO:
 
 * Each reset takes effect two edges of each domain's clock after its pin
-  falls, and the ports refuse transfers from the third edge. The reset pins
+  falls. A port can still transfer a beat at the third edge and refuses
+  transfers from the fourth (:doc:`interface`, Release 2.1: pairing and
+  reset mend). The reset pins
   keep their minimum lengths and stay asynchronous, and the block's
   timing of them is still one clk_core period from the pin to the first
   synchronizer stage.
@@ -621,7 +623,8 @@ Each reset pin is asynchronous and active low, and is synchronized inside
 sides of every crossing are reset together, because each side's
 synchronizer takes the AND of both domains' reset pins. Release 2.1
 asserts each reset two clock edges after its pin falls, each side of a
-crossing on its own clock (Release 2.1, above).
+crossing on its own clock, so its ports can still transfer at the third
+edge after the pin falls (Release 2.1, above).
 
 .. list-table:: Reset pins
    :header-rows: 1
@@ -658,11 +661,11 @@ and released in any order, with these results:
   registers and the kernel weights are kept, and CTRL is sent to the core
   again once both sides are out of reset. Receive symbols that start
   before the core has it leave unchanged.
+* rst_fe_n alone clears both FIFOs. The open receive and observation
+  symbols end with the wrong count when the reset reaches clk_core.
 
 When the core has CTRL again after a reset is given under Clocks, resets
 and modes in :doc:`specification`.
-* rst_fe_n alone clears both FIFOs. The open receive and observation
-  symbols end with the wrong count when the reset reaches clk_core.
 
 Estimates
 ---------

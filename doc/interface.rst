@@ -522,12 +522,16 @@ Each reset now takes effect on the second rising edge of each domain's
 clock after its pin falls, where release 2.0 took it at once. The release
 is unchanged, two edges after the pin rises. At the ports this means:
 
-* rx_tready and obs_tready are low from the third rising edge of clk_fe
-  after a pin that resets their FIFO falls, tx_ref_tready, tx_lkg_tready
-  and ul_tvalid from the third rising edge of clk_core after rst_core_n
-  falls, and apb_pready from the third rising edge of clk_apb after
-  rst_apb_n falls. A beat taken before then is dropped with everything in
-  flight.
+* rx_tready and obs_tready fall at the third rising edge of clk_fe after a
+  pin that resets their FIFO falls, and tx_ref_tready, tx_lkg_tready and
+  ul_tvalid at the third rising edge of clk_core after rst_core_n falls.
+  Each is still high where that edge samples it, so that edge can still
+  transfer a beat, and each is low from the fourth edge on. An input beat
+  taken up to and at the third edge is dropped with everything in flight,
+  and an uplink beat passed at it is the last of its symbol to leave.
+* apb_pready falls in the same way, at the third rising edge of clk_apb
+  after rst_apb_n falls: an access can still complete at that edge, and
+  none completes from the fourth edge on while the reset lasts.
 * STATUS.CORE_RESET is set from the second clk_apb edge after rst_core_n
   falls. A read returns the value from the edge before the one that ends
   it, so a read that ends at one of the first three clk_apb edges after the
