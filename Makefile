@@ -154,3 +154,4 @@ include flow/eco_metal.mk
 include flow/eco_sat.mk
 include flow/dense.mk
 include flow/dense21.mk
+include flow/dense22.mk

@@ -129,6 +129,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory sat-signoff || status=1; \
 	$(MAKE) --no-print-directory dense-signoff || status=1; \
 	$(MAKE) --no-print-directory dense21-signoff || status=1; \
+	$(MAKE) --no-print-directory dense22-signoff || status=1; \
 	$(MAKE) --no-print-directory release-hashes || status=1; \
 	exit $$status
 

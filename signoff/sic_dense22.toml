@@ -1,0 +1,165 @@
+# Sign-off of release 2.2 of the flat canceller block, level sic: release
+# 2.1 with partner data paired by its place in the stream order
+# (eco/pairing_order.patch, INFO.REV = 5), laid out anew in release 2.0's
+# floorplan (make dense22-gds). Same limits, modes, corners, macros and
+# constraints as release 2.1; the design is release 2.2's patched copy, and
+# equivalence compares with its synthesis.
+
+include = ["signoff/sic_dense.limits.toml", "signoff/power_dense.toml"]
+design = "build/dense22/src/design.json"
+
+[files]
+# synthesis of release 2.2's copy (make dense22-synth)
+synth = "build/dense22/synth/sic_top.v"
+def = "build/dense22/spare/final.def"
+gds = "build/dense22/spare/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dense21/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dense21/shift.sdc"]
+
+# Kit SRAMs, each with the project's own simulation model
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# Crossings between clk_fe, clk_core and clk_apb, and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray_q", "u_obs_fifo.write_gray_q", "u_rx_fifo.read_gray_q", "u_obs_fifo.read_gray_q"]
+reason = "FIFO pointers in Gray code, each through sync_2ff, compared only after synchronization"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.read_open_q", "u_obs_fifo.read_open_q"]
+reason = "the read side's out-of-reset level, through sync_2ff, holds tready low until both sides are out of reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_hs.request_q", "u_cfg_hs.acknowledge_q", "u_kernel_hs.request_q", "u_kernel_hs.acknowledge_q",
+        "u_status_hs.request_q", "u_status_hs.acknowledge_q"]
+reason = "cdc_handshake toggles, request and acknowledge, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_hs.held_q", "u_kernel_hs.held_q", "u_status_hs.held_q"]
+reason = "cdc_handshake words, held stable from the request toggle until its acknowledge and taken when the synchronized request changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fe_n", "rst_apb_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the first stage of the two-flop reset_sync chains of the domains that it clears, which assert and release the reset on a clock edge of their domain"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "chains 6 and 7 pass from clk_fe and clk_apb flops to clk_core flops through a latch that is transparent while the launching clock is low, so the bit launched in shift waits half a scan_clk period for the capturing tree; the latch feeds only a scan input, which scan_en = 0 holds off in func"
+
+# Scan is added by the layout flow: flops swapped and stitched, scan_out rewired
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains, their lockup latches and the scan enable tree are added after synthesis, and the RTL ties scan_out low"
+
+# Release 2.2's patch: INFO.REV left at 4, partners placed as after a reset
+# whatever their stream sent, partner floors not raised with the receive
+# position, joins only at the exact position, partner data whose receive
+# symbol has started kept waiting, partners dropped while EN is 0, and the
+# reset synchronizers asserting at once must each fail a check. The copy is
+# made first, since a fresh checkout has none.
+[[fault]]
+name = "dense22_rev_four"
+build = "sh -c 'make dense22-src && patch -p1 -s -d build/dense22/src < tests/faults/dense22_rev_four.patch'"
+fails = "bench"
+
+[[fault]]
+name = "pairing_window_only"
+build = "sh -c 'make dense22-src && patch -p1 -s -d build/dense22/src < tests/faults/pairing_window_only.patch'"
+fails = "bench"
+
+[[fault]]
+name = "pairing_floor_unheld"
+build = "sh -c 'make dense22-src && patch -p1 -s -d build/dense22/src < tests/faults/pairing_floor_unheld.patch'"
+fails = "bench"
+
+[[fault]]
+name = "pairing_join_exact"
+build = "sh -c 'make dense22-src && patch -p1 -s -d build/dense22/src < tests/faults/pairing_join_exact.patch'"
+fails = "bench"
+
+[[fault]]
+name = "pairing_passed_waits"
+build = "sh -c 'make dense22-src && patch -p1 -s -d build/dense22/src < tests/faults/pairing_passed_waits.patch'"
+fails = "bench"
+
+[[fault]]
+name = "dense22_disabled_drop"
+build = "sh -c 'make dense22-src && patch -p1 -s -d build/dense22/src < tests/faults/dense22_disabled_drop.patch'"
+fails = "bench"
+
+[[fault]]
+name = "dense22_reset_assert_at_once"
+build = "sh -c 'make dense22-src && patch -p1 -s -d build/dense22/src < tests/faults/reset_assert_at_once.patch'"
+command = "make dense22-reset-edge-sim"
+says = "RESET EDGE FAIL"
+
+# Own checks of the floorplan and spares on release 2.2's layout, each seen
+# to fail on a planted fault. Commands keep make off the layout databases
+# (-o), so that no copy rebuilds a stage.
+[[fault]]
+name = "dense22_keepout_shrunk"
+build = "tclsh tests/faults/dense_floorplan.tcl keepout_shrunk build/dense22/spare/final.def"
+command = "make -o build/dense22/spare/final.odb dense22-check-floorplan"
+says = "FAIL keepout_box"
+needs = ["build/dense22/spare/final.def"]
+
+[[fault]]
+name = "dense22_pins_swapped"
+build = "tclsh tests/faults/dense_floorplan.tcl pins_swapped build/dense22/spare/final.def"
+command = "make -o build/dense22/spare/final.odb dense22-check-floorplan"
+says = "FAIL pin_order"
+needs = ["build/dense22/spare/final.def"]
+
+[[fault]]
+name = "dense22_bank2_flipped"
+build = "tclsh tests/faults/dense_floorplan.tcl bank2_flipped build/dense22/spare/final.def"
+command = "make -o build/dense22/spare/final.odb dense22-check-floorplan"
+says = "FAIL macro          u_ring/u_ring_bank2/u_macro"
+needs = ["build/dense22/spare/final.def"]
+
+[[fault]]
+name = "dense22_window_far"
+build = "tclsh tests/faults/dense_floorplan.tcl window_far build/dense22/detail_place.def"
+command = "make dense22-ring-reach"
+says = "FAIL ring_reach u_ring/u_ring_bank0/u_macro"
+needs = ["build/dense22/detail_place.def"]
+
+[[fault]]
+name = "dense22_spare_group_removed"
+build = "python3 tests/faults/spare_group_removed.py build/dense22/spare/final.def"
+command = "make dense22-spare-report"
+says = "FAIL coverage"
+needs = ["build/dense22/spare/final.def", "build/dense22/spare/near_critical.txt"]
