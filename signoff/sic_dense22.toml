@@ -86,10 +86,11 @@ reason = "scan flops, chains, their lockup latches and the scan enable tree are 
 
 # Release 2.2's patch: INFO.REV left at 4, partners placed as after a reset
 # whatever their stream sent, partner floors not raised with the receive
-# position, joins only at the exact position, partner data whose receive
-# symbol has started kept waiting, partners dropped while EN is 0, and the
-# reset synchronizers asserting at once must each fail a check. The copy is
-# made first, since a fresh checkout has none.
+# position, joins only at the exact position, a waiting start placed again,
+# joins across a receive idle, partner data whose receive symbol has
+# started kept waiting, partners dropped while EN is 0, and the reset
+# synchronizers asserting at once must each fail a check. The copy is made
+# first, since a fresh checkout has none.
 [[fault]]
 name = "dense22_rev_four"
 build = "sh -c 'make dense22-src && patch -p1 -s -d build/dense22/src < tests/faults/dense22_rev_four.patch'"
@@ -108,6 +109,16 @@ fails = "bench"
 [[fault]]
 name = "pairing_join_exact"
 build = "sh -c 'make dense22-src && patch -p1 -s -d build/dense22/src < tests/faults/pairing_join_exact.patch'"
+fails = "bench"
+
+[[fault]]
+name = "pairing_wait_moves"
+build = "sh -c 'make dense22-src && patch -p1 -s -d build/dense22/src < tests/faults/pairing_wait_moves.patch'"
+fails = "bench"
+
+[[fault]]
+name = "pairing_idle_join_low"
+build = "sh -c 'make dense22-src && patch -p1 -s -d build/dense22/src < tests/faults/pairing_idle_join_low.patch'"
 fails = "bench"
 
 [[fault]]
