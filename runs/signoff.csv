@@ -84,6 +84,23 @@ sic_dense21,setup_slack_ns,0.024675
 sic_dense21,synth_cells,50440
 sic_dense21,timed_endpoints,43806
 sic_dense21,wire_length_um,398941
+sic_dense22,bench_latency_cycles,13516
+sic_dense22,bench_power_from_ns,20701
+sic_dense22,bench_power_to_ns,77315
+sic_dense22,bench_symbol_cycles,7964
+sic_dense22,cell_area_um2,8925.5
+sic_dense22,core_area_um2,32874
+sic_dense22,die_area_um2,33678.5
+sic_dense22,excepted_endpoints,488
+sic_dense22,exceptions,15
+sic_dense22,hold_slack_ns,0.002708
+sic_dense22,max_delays_ns,0.888889
+sic_dense22,period_ns,0.888889
+sic_dense22,power_mw,73.0738
+sic_dense22,setup_slack_ns,0.023745
+sic_dense22,synth_cells,51556
+sic_dense22,timed_endpoints,44023
+sic_dense22,wire_length_um,420642
 sic_sat,bench_latency_cycles,13516
 sic_sat,bench_power_from_ns,20701
 sic_sat,bench_power_to_ns,77315
