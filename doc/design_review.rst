@@ -20,7 +20,9 @@ the layout again, and a reading of its plan by one reviewer gave five more
 (CS1 to CS5). Release 2.0, which lays release 1.4's function out anew in
 the smaller slot of the DFE SoC's next version, changes the floorplan, and
 a reading of its plan gave two more (DD1 and DD2). DD3 keeps a decision of
-that plan which needs no fix. The table keeps each finding, what was done
+that plan which needs no fix. Release 2.2, which pairs partner data by its
+place in the stream order, changes the sequencer's pairing rule, and two
+readings of its plan, the second of the revised rule, gave the SO rows. The table keeps each finding, what was done
 about it, and the test or run that covers it. Run r08 is the ECO's run,
 run r09 the grade's first layout, run r10 the grade's sign-off with the
 corrected bench, run r11 the spares' run, run r12 the metal-only fix, and
@@ -643,3 +645,97 @@ run r13 release 2.0's first placement.
        in front of a macro clock would lower only what the model charges,
        so the saving would be the models', not the design's.
      - the power figures of release 2.0's sign-off
+   * - SO1
+     - A partner stream placed from a floor of R - 12 after a reset, with
+       every stream carrying only indices 16 apart back to back and the
+       reference 2,500 cycles behind its receive symbol: the first
+       reference comes after receive n+16 has started, is placed at n+16
+       and joins it, and every later symbol leaves cancelled with the
+       reference of the symbol 16 before.
+     - high
+     - A partner joins the oldest live context with its index down to a
+       join floor of R - 32, so the first reference joins receive n.
+     - bench ``test=cut`` (indices 16 apart, reference 2,500 cycles
+       late); the planted fault pairing_join_exact
+   * - SO2
+     - Thirteen receive symbols missing with their partners sent: the
+       partners of the first missing one wait for a slot, receive n+13
+       takes it, and the waiting start, placed again from the raised
+       floor, joins the receive symbol 16 later and shifts the partner
+       streams by 16.
+     - high
+     - A partner start keeps the place that it took when its first beat
+       reached the sequencer; the floors stay put while it waits.
+     - bench ``test=outage`` (partners waiting across a gap); the planted
+       fault pairing_wait_moves
+   * - SO3
+     - An fe reset while a receive symbol waits for partners that arrive
+       during the receive idle: after the idle the partners of the next
+       symbol with that index join the old context, the oldest in their
+       range, and cancel it with their spectra.
+     - high
+     - While the receive stream is idle the join floor is one past the
+       receive position, so no partner joins a context that started
+       before the idle.
+     - bench ``test=cut`` (fe reset with indices 16 apart); the planted
+       fault pairing_idle_join_low
+   * - SO4
+     - The limit for sources first capped every gap at 15 symbols, which
+       excludes receive outages and long transmit pauses that the rule
+       handles, and it did not say where a symbol "comes".
+     - low
+     - The limit is stated once under Stream rules in
+       :doc:`interface`, with the exceptions that the rule handles and
+       the core as the reference point. It still rests on when a receive
+       symbol starts in the core, which a source sees only roughly.
+     - the bench's at-the-port checks of the limit in ``test=outage``,
+       ``test=partner`` and ``test=cut``
+   * - SO5
+     - The plan's receive idle read as 20,068 cycles without a receive
+       beat, so a receive symbol held back by full slots (ul_tready low)
+       would start an idle and drop its partners.
+     - low
+     - The RTL counts a beat that waits at the FIFO's output as present,
+       and the specification now says so.
+     - bench ``test=backpressure`` (ul_tready low for 25 us with every
+       symbol cancelled)
+   * - SO6
+     - ERR_STALE while CTRL.EN is 0: the plan said that beats dropped while
+       disabled are not counted, but from release 2.1 partners pair while
+       disabled and their drops and discards count.
+     - low
+     - The specification states the counts while disabled as from release
+       2.1 on.
+     - bench ``test=lead`` and ``test=partner`` (counters read at the
+       ports)
+   * - SO7
+     - Partner data more than 12 indices behind whose receive symbol has
+       already left (dropped with the wrong count, or passed through while
+       CTRL.EN is 0), and a receive symbol without tlast followed by one
+       with its index, with indices 16 apart: the stream is placed 16 off
+       and stays so until a receive idle or a core reset.
+     - high for those inputs
+     - None in release 2.2. They lie outside the limit for sources or the
+       framing rule (every symbol ends with tlast), which the
+       specification lists. Holding each receive start as a join target
+       until its partner deadline would cover the first kind.
+     - not run
+   * - SO8
+     - A receive idle (an fe reset, or an outage) with back-to-back partner
+       sources: partner beats are dropped at their ports' rate during the
+       idle, the partner streams run more than 16 symbols ahead, and the
+       first partner after the idle is placed 16 off.
+     - high for such sources
+     - None. Receive idle assumes sources that keep time with the radio,
+       as in every release since 1.0, and the limit for sources excludes
+       the case.
+     - not run
+   * - SO9
+     - A partner context goes stale while its receive symbol is held back
+       by ul_tready low, so that symbol leaves uncancelled as well as the
+       one that was missing.
+     - medium
+     - None. The stale time is release 2.0's and counts from the
+       context's opening.
+     - not run
+

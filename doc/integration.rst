@@ -414,6 +414,50 @@ RUN=r14``).
 
 .. include:: integration_dense21_spares.rst
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with partner data paired by its place in the
+stream order (:doc:`interface`, Release 2.2: pairing by stream order).
+INFO.REV reads 5 (0x51C0_0506 with LANES = 6). Registers, ports, port
+budgets and reset timing are release 2.1's, and so are the outline, pin
+places, keep-out, macro places, supply straps and feed points. The clock
+trees, their mean arrivals, the scan chains and the spare groups are new.
+Its views come from the layout of run r15 (``make dense22-handoff`` writes
+them into ``build/views_dense22``), and its figure tables are in
+``doc/integration_figures_dense22.rst`` (``make dense22-integration-tables
+RUN=r15``, from r15's sign-off).
+
+For the SoC, two things change besides INFO:
+
+* The sources must keep the limit given under Stream rules in
+  :doc:`interface`. Within it, partner data of missing receive symbols is
+  dropped for every pattern of missing symbols, and a repeated index
+  pairs with the later receive symbol. A partner symbol sent out of its
+  stream's order is placed 16 indices late, and its stream stays so until
+  the receive stream is idle or the core is reset.
+* The transmit DFE's tready also falls while its next symbol is more than
+  16 indices ahead of the last receive symbol that started.
+
+.. include:: integration_figures_dense22.rst
+   :start-after: .. part ports
+   :end-before: .. end ports
+
+.. include:: integration_figures_dense22.rst
+   :start-after: .. part clocks
+   :end-before: .. end clocks
+
+.. include:: integration_figures_dense22.rst
+   :start-after: .. part power
+   :end-before: .. end power
+
+Release 2.2's scan chains are laid out anew: eight chains of 1,283 to
+1,284 flops with two lockup latches (chains 6 and 7), in the order of
+``build/dense22/scan_chains.tsv``. The spare groups follow release 1.3's
+rules (``make dense22-integration-tables RUN=r15``).
+
+.. include:: integration_dense22_spares.rst
+
 Outline and layers
 ------------------
 

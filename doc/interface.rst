@@ -108,6 +108,16 @@ reasons.
   symbols in the receive stream's order, and any symbol may be missing
   from any stream. Symbols leave in the order of their first receive
   beats.
+* Release 2.2 places every symbol in its stream's order by its index
+  (Release 2.2: pairing by stream order). That is right while no receive
+  symbol follows the one before it by more than 16 indices except across
+  a receive idle, no partner symbol reaches the core more than 12 indices
+  behind the last receive symbol that started unless its own receive
+  symbol is still in the block, and a partner symbol that follows the one
+  before it in its stream by more than 16 indices, or is its stream's
+  first after rst_core_n, rst_fe_n or a receive idle, reaches the core at
+  most 3 indices ahead of the last receive symbol that started and skips
+  no receive symbol with its index that is still in the block.
 * The transmit DFE may lead the receive stream. Its tready falls while its
   next symbol finds no free ring slot (leakage) or no free buffer
   (reference). At the shortest symbol's cadence, a lead of one symbol is
@@ -123,8 +133,9 @@ reasons.
   symbol leaves unchanged and is counted in ERR_PARTNER.
 * Transmit and observation data that find no receive symbol within 20,068
   cycles are dropped and counted in ERR_STALE. While the receive stream is
-  idle (after a reset of clk_core or clk_fe, or 20,068 cycles without a
-  receive beat), observation and transmit beats are taken and dropped.
+  idle (after a reset of clk_core or clk_fe, or 20,068 cycles in which the
+  receive FIFO holds no beat for the core), observation and transmit beats
+  are taken and dropped.
 * While CTRL.EN is 0, receive symbols leave unchanged with
   ul_tuser[0] = 0, and observation and transmit beats are taken and
   dropped. What happens to the partners of a symbol when EN changes is
@@ -537,3 +548,38 @@ is unchanged, two edges after the pin rises. At the ports this means:
   it, so a read that ends at one of the first three clk_apb edges after the
   pin falls may still return it clear.
 * The minimum reset lengths are unchanged.
+
+Release 2.2: pairing by stream order
+------------------------------------
+
+Release 2.2 is release 2.1 with partner data paired by its place in the
+stream order, for the SoC's slot of release 2.0. Everything above that
+holds for release 2.1 holds for release 2.2, except what this section
+says. INFO.REV reads 5, so INFO reads 0x51C0_05LL (0x51C0_0506 at
+LANES = 6). No register is added or moved, and the ports, pins, outline,
+budgets and reset timing are release 2.1's.
+
+The block places each symbol in its stream's order, within the limit
+given under Stream rules, and pairs and drops partner data by that place.
+The reasons are given in :doc:`specification` (Release 2.2: pairing by
+stream order). Within the limit:
+
+* Release 2.1's rule for partner data without a receive symbol holds for
+  every pattern of missing symbols. Observation and transmit data whose
+  receive symbol has started, and is missing or has left, is taken and
+  dropped from its first beat and counted in ERR_STALE, once for each
+  stream's symbol. Data that opened a context before the receive stream
+  passed it is dropped, and counted once, when a later receive symbol
+  starts, or 20,068 cycles after the context opened if that comes first.
+  The symbols behind are paired as usual.
+* A partner symbol with the index of an earlier one of its stream
+  belongs to a later receive symbol and pairs with it.
+* The transmit DFE's tready also falls while its next symbol is more than
+  16 indices ahead of the last receive symbol that started, until the
+  receive stream comes within 16.
+
+A partner symbol sent after a later one of its stream breaks the order
+rule. Release 2.2 places it 16 indices later than its own, and the later
+symbols of that stream stay 16 too late. They are dropped, go stale or
+meet the receive symbol 16 indices after their own, until the receive
+stream is idle or the core is reset.

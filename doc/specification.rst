@@ -232,7 +232,9 @@ and its leakage once the ring has a free slot. At the shortest symbol's
 cadence with aligned streams, a lead of one symbol is taken without wait
 (see Cycle budget). Release 2.1 holds the lead limit while the canceller
 is disabled too, and drops partner data whose receive symbol has already
-started at once (Release 2.1: pairing and reset mend).
+started at once (Release 2.1: pairing and reset mend). Release 2.2 places
+every start in its stream's order and pairs by that place rather than by
+the index alone (Release 2.2: pairing by stream order).
 
 Receive time and deadlines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,17 +260,21 @@ Receive idle
 ~~~~~~~~~~~~
 
 The receive stream is idle after a reset of clk_core or of clk_fe, and
-after 20,068 clk_core cycles without a receive beat. The first receive beat
-that leaves the receive FIFO ends it, so after a reset of clk_fe a receive
-stream that is held back by full slots keeps the stream idle, and the
-leading partners of its next symbol are dropped. While the receive stream
-is idle, observation and transmit beats are taken and dropped, and every
-context without receive data is discarded. This keeps the transmit DFE
-running in step with time during a receive outage, so that its symbols are
-never paired with a receive symbol 16 indices later. After an outage, the
-first symbol whose transmit spectra led the receive stream leaves
-uncancelled. Beats dropped while the receive stream is idle, or while the
-canceller is disabled, open no context and are not counted. ERR_STALE
+after 20,068 clk_core cycles in which no receive beat waits at the receive
+FIFO's output or leaves it. A receive symbol that waits for a slot
+therefore keeps the stream from going idle, but it does not end an idle
+that has begun. Only the first receive beat that leaves the receive FIFO
+ends it, so after a reset of clk_fe a receive stream that is held back by
+full slots stays idle, and the leading partners of its next symbol are
+dropped. While the receive stream is idle, observation and transmit beats
+are taken and dropped, and every context without receive data is
+discarded. This keeps the transmit DFE running in step with time during a
+receive outage, so that its symbols are never paired with a receive
+symbol 16 indices later. After an outage, the first symbol whose transmit
+spectra led the receive stream leaves uncancelled. Beats dropped while the
+receive stream is idle open no context and are not counted, and up to
+release 2.0 neither are those dropped while the canceller is disabled
+(see Release 2.1: pairing and reset mend). ERR_STALE
 counts contexts discarded as stale or in receive idle that held data. A
 context discarded with its receive symbol of the wrong count counts only in
 ERR_RX (see Outcome of a symbol).
@@ -2327,12 +2333,17 @@ partners join it, and that symbol leaves cancelled with another symbol's
 leakage estimate. A partner that comes after its receive symbol has left
 waits in the same way.
 
-Release 2.1 tells such data apart by the receive stream's progress. The
-sequencer keeps the index of the last receive symbol that started. Every
-stream sends its symbols in the receive stream's order, and the partner
-streams lead the receive stream by at most three symbols (one for each
-context), so a partner index that is 0 to 7 behind the last receive
-index, modulo 16, belongs to a receive symbol that has already started.
+Release 2.1 tells such data apart by its index distance from the last
+receive symbol that started. The sequencer keeps that symbol's index, and
+takes a partner index that is 0 to 7 behind it, modulo 16, to belong to a
+receive symbol that has already started. This is right only while fewer
+than eight receive symbols are missing in a row, no partner stream is
+eight or more symbols behind the receive stream, and no receive symbol
+repeats the index of the one before. Outside these cases, partner data
+can still wait for the receive symbol 16 indices later and leave
+cancelled with it, and the partner of a repeated index is dropped.
+Release 2.2 pairs by the place in the stream order instead (Release 2.2:
+pairing by stream order).
 
 * A partner symbol whose first beat finds no context with its index while
   that index is 0 to 7 behind is taken and dropped from its first beat,
@@ -2473,3 +2484,187 @@ release 2.0. The spare stage placed 41 groups (738 cells). The bench's
 cycle figures are release 2.0's (7,964 symbol cycles, 13,516 latency
 cycles), and with input back to back and one receive symbol missing,
 every later symbol left cancelled.
+
+Release 2.2: pairing by stream order
+------------------------------------
+
+Release 2.2 is release 2.1 with partner data paired by its place in the
+stream order rather than by its 4-bit index. INFO.REV reads 5. The change
+is one patch to the RTL and the bench, ``eco/pairing_order.patch``, which
+make applies after release 2.1's four patches to a copy in
+``build/dense22/src``. The layout is new, made by release 2.0's floorplan
+scripts and settings with release 2.1's constraints, and the limits are
+release 2.0's. Release 2.1 is unchanged, and everything that this section
+does not name is as in release 2.1. What software and the SoC see is
+given in :doc:`interface` (Release 2.2: pairing by stream order).
+
+Positions in the stream order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An index repeats every 16 symbols, so on its own it cannot say whether
+partner data is behind the receive stream or ahead of it. Every stream
+sends its symbols in the receive stream's order, though, and the
+sequencer uses that order. It gives each symbol start a position, counted
+modulo 128, whose low four bits are the symbol's index, and keeps these
+positions:
+
+* The receive position R is that of the last receive symbol that started.
+* Each partner stream has a floor for its next symbol, one past the
+  position of the stream's last symbol, raised to R - 12 whenever it would
+  fall lower, and a join floor, one past the same position, raised to
+  R - 32. While the receive stream is idle (from a reset on), the floor is
+  R - 12 and the join floor R + 1, so that no partner joins a context that
+  started before the idle. Neither floor moves while a start of the stream
+  waits.
+* Each context holds the position of the start that opened it.
+
+A receive start takes the first position above R whose low four bits are
+its index, and joins the live context at that position if partners opened
+one. A partner start is placed when its first beat reaches the sequencer,
+in two steps, and keeps that place while it waits:
+
+* It joins the oldest live context with its index in which its stream has
+  not started, among the positions from its join floor to 15 above its
+  floor. While the stream's own floor is above R - 12 this range holds one
+  position, the one that the start would take below. Where the floor was
+  raised (after a reset, a receive idle, a long gap in the stream, or a
+  stream far behind), the range reaches down to older receive symbols that
+  are still in the block.
+* Otherwise it takes the first position at or above its floor whose low
+  four bits are its index. At or below R, its receive symbol has started
+  and is missing or has left, so it is taken and dropped from its first
+  beat, and counted once in ERR_STALE. Above R, it opens a context when a
+  ring slot and a buffer are free, and waits at its port otherwise, as in
+  release 2.0, with receive starts first. More than 16 above R, it waits
+  until R comes within 16, which keeps the positions that are compared
+  within range of each other.
+
+A context that holds no receive symbol is discarded, and counted once in
+ERR_STALE, when a receive symbol starts above its position, or when it
+goes stale 20,068 cycles after it opened. So a symbol is placed 1 to 16
+indices after the one before it in its stream, and a partner symbol after
+a longer gap, or its stream's first after a reset or receive idle, joins
+the oldest receive symbol in the block with its index, or is placed 12
+below to 3 above R. While CTRL.EN is 0, partner data that is
+dropped this way, and contexts that are discarded, count in ERR_STALE as
+while it is 1.
+
+Four examples, each with input back to back and consecutive indices from
+n on:
+
+* Receive symbols n+2 to n+10 are missing, and their partners are sent.
+  The partners of n+2 open a context at position n+2 while receive n+1 is
+  in the block, and receive n+11 is placed at n+11. That context is then
+  discarded, the partners of n+3 to n+10 are placed 1 to 8 below R and
+  dropped, and the partners of n+11 join its context. With the partners
+  missing too, the leakage of n+11 follows that of n+1 and is placed at
+  n+11, ahead of R = n+1, so it waits for or opens the context of n+11.
+* The leakage source holds back from n+3 on until receive n+14 has
+  started. The leakage floor is n+3, so the leakage of n+3 is placed at
+  n+3, 11 below R, and dropped, as are those up to the first whose receive
+  symbol is still in the block.
+* Receive n and n+16 have one index, with the fifteen symbols between
+  missing from every stream. The leakage of n+16 follows that of n and is
+  placed at n+16, above R = n, so it opens a context of its own, which
+  receive n+16 joins.
+* The same, with the first leakage after a reset coming after receive
+  n+16 has started. Its floor is R - 12 = n+4 and its join floor is below
+  n, so it joins receive n, the oldest receive symbol in the block with
+  its index, and the leakage of n+16 then follows at n+16.
+
+This holds for every input within the limit for sources that the
+interface gives under Stream rules. A receive symbol with the index of
+the one before it is taken as the one 16 later. A partner symbol more than
+12 indices behind R whose receive symbol has left (dropped with the wrong
+count, or passed through while CTRL.EN is 0) is placed 16 too high, and a
+symbol after a gap longer than the rule allows is placed 16 too low.
+Either can then meet another symbol's context, as in release 2.1, and the
+later symbols of its stream stay 16 off. A receive symbol without tlast
+that is followed by one with its index is framed as one symbol with it,
+which places the receive stream 16 too low. Data sent out of the stream
+order is placed 16 indices later than its own. In each case the stream
+stays 16 off until the receive stream is idle or the core is reset, when
+the floors are set again.
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+``flow/dense22.mk`` runs each of release 2.0's targets as
+``dense22-NAME`` on release 2.2's build folder (``build/dense22``),
+patches, configuration and outputs, with release 2.1's constraints
+(``constraints/dense21``), so no file that release 2.0 or 2.1 reads
+changes. ``make dense22-checks`` runs release 2.0's own checks on release
+2.2's database and the reset edge simulation.
+
+The bench keeps its twelve runs. ``test=outage`` gains receive gaps of 9
+to 15 symbols, with and without their partners and with partners waiting
+at their ports across the gap, ``test=partner`` a leakage stream held
+back by 9 and 11 receive symbols and one with a gap of 20, and
+``test=cut`` repeated indices and an fe reset across a receive idle. Each
+of these scenarios fails on release 2.1. The late legs of
+``test=partner`` now send the late partner of a symbol ahead of the next
+symbol's on the same port, as the stream order requires.
+
+Release 2.2 has its own sign-off configuration
+(``signoff/sic_dense22.toml``). It includes release 2.0's limits and feed
+points, keeps release 2.1's modes, constraints, macros and crossings, and
+reads release 2.2's patched copy and its synthesis. It plants the faults
+below, and each must make its check fail.
+
+.. list-table:: Planted faults of release 2.2
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Fault
+     - What it changes
+     - Check that must fail
+   * - dense22_rev_four
+     - INFO.REV is left at 4 in the patched copy.
+     - bench
+   * - pairing_window_only
+     - Partner floors ignore the stream's own last symbol, so every
+       partner symbol is placed as after a reset.
+     - bench
+   * - pairing_floor_unheld
+     - Partner floors are not raised with the receive position.
+     - bench
+   * - pairing_join_exact
+     - A partner joins only the context at the position that it would
+       take, never an older receive symbol with its index.
+     - bench
+   * - pairing_passed_waits
+     - Partner data at or below the receive position waits for a context,
+       as in release 2.0.
+     - bench
+   * - dense22_disabled_drop
+     - Partner symbols are dropped at once while CTRL.EN is 0, as in
+       release 2.0.
+     - bench
+   * - dense22_reset_assert_at_once
+     - The reset synchronizers assert at once, as in release 2.0.
+     - reset edge simulation
+   * - dense22_keepout_shrunk, dense22_pins_swapped,
+       dense22_bank2_flipped, dense22_window_far,
+       dense22_spare_group_removed
+     - Release 2.0's floorplan, ring reach and spare faults, on release
+       2.2's layout.
+     - floorplan check, ring read reach, spare report
+
+Results
+~~~~~~~
+
+Run r15 routed release 2.2 with no violation and signed it off
+(``runs/r15_order.rst``). At SS the setup slack is +23.7 ps in func and
++3,607 ps in shift. The hold slack is +7.9 ps in func at FF, and +2.7 ps
+at worst, on a port input in shift at FF. The clk_core tree reaches its
+registers in 272.4 ps at SS with 22.0 ps of skew, and the scheduled
+offsets are at most 61.7 ps and within 3.4 ps of plan. Synthesis gave
+51,565 cells, 1,116 more than release 2.1, for the positions and floors.
+The workload power is 73.1 mW and the static drop 2.39% on VDD and 2.01%
+on VSS. The spare stage placed 39 groups (702 cells). The bench's cycle
+figures are release 2.0's (7,964 symbol cycles, 13,516 latency cycles).
+With input back to back and receive symbols 6 to 14 missing, every later
+symbol left cancelled except the first after the gap, whose observation
+came after its partner deadline behind the nine dropped observations, and
+ERR_STALE read 27. With the same nine missing from every stream, all 21
+symbols left cancelled.

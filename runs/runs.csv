@@ -46,3 +46,7 @@ r14a,2026-12-25,uncommitted,finish,15.4,0,3431.8,10.6,17,0,,"release 2.1's first
 r14,2026-12-25,d96d99c,signoff,24.7,0,3611.7,4.4,15,0,8810.8,"release 2.1: partner data 0 to 7 indices behind the last receive start dropped and counted, pairing kept while CTRL.EN is 0, two-flop reset synchronizers asserting on a clock edge, INFO.REV = 4; 50,449 cells, 70.0% at first placement; global route 15 edges one track over, detailed route 0 violations; clk_core insertion 273.3 ps, skew 30.4/22.8/20.3 ps; 41 spare groups (738 cells); own checks passed, reset edge simulation passed; whole sign-off with --record: SIGNOFF PASS, 29 passed, faults 9 of 9; final DEF 7d5c6ea3..., the same from a second build after the RTL assertions' change"
 r14-release,2026-12-25,d96d99c,signoff,24.7,0,3611.7,4.4,15,0,8810.8,"release run (--release) of sic_dense21 on the r14 database: SIGNOFF PASS, 30 passed, record 19 of 19, goals 4 of 4, faults 9 of 9, nothing open; views in build/views_dense21, 72 abstract comparisons within 0.76 ps, LEF check passed; placed setup +17.4 ps with ideal clocks (make dense21-timing)"
 r14-clone,2026-12-25,a0108c4,signoff,24.7,0,3611.7,4.4,15,0,8810.8,"fresh clone of a0108c4, no build, make dense21-signoff THREADS=8 in 3,473 s: own checks passed, SIGNOFF PASS sic_dense21 30 passed, record 19 of 19, faults 9 of 9, final DEF 7d5c6ea3... as released; a second clone of a0108c4 rebuilt release 2.0 (make dense-gds) to its recorded DEF cdc2e21a...; a clone of 1f5c046 running make signoff for all seven releases reached SIGNOFF PASS for sic (30) and sic_clip (30) and was stopped during release 1.2 for want of time"
+r15a,2026-12-25,uncommitted,finish,25.6,0,3554.3,8.8,12,0,,"release 2.2's first rule (partner floors held to 12 below the receive position, joins only at the exact position) laid out in release 2.0's floorplan: layout tool's final figures, detailed route 0 violations; replaced after a review of the rule and a bench run showed a partner of a repeated index joining the receive symbol 16 later when it came after that one had started"
+r15b,2026-12-25,uncommitted,finish,26.6,0,3698.9,10.4,14,0,,"second rule (partners also join the oldest live context with their index down to 32 below the receive position): layout tool's final figures, detailed route 0 violations; replaced after a second review showed a waiting partner start placed again when the receive position jumped, and a join across an fe reset's receive idle"
+r15,2026-12-25,d3dbb16,signoff,23.7,0,3606.8,2.7,15,0,8925.5,"release 2.2: partner data placed by stream order (positions modulo 128, floors held while a start waits, join floor one past the receive position during idle), INFO.REV = 5; 51,565 cells, 70.4% at first placement; global route 15 edges one track over, detailed route 0 violations; clk_core insertion 272.4 ps, skew 22.0/19.8/21.1 ps; 39 spare groups (702 cells); own checks passed; a first --record run failed the design check alone on 15 bench runs (at most 12), and after the scenarios moved into the twelve the whole sign-off with --record gave SIGNOFF PASS, 29 passed, faults 14 of 14, mutants 30/30 and 20/20; final DEF 62c8c20f..."
+r15-release,2026-12-25,abddeb4,signoff,23.7,0,3606.8,2.7,15,0,8925.5,"release run (--release) of sic_dense22 on the r15 database: SIGNOFF PASS, 30 passed, record 19 of 19, goals 4 of 4, faults 14 of 14, nothing open; views in build/views_dense22, 72 abstract comparisons within 0.71 ps, LEF check passed; placed setup +8.1 ps with ideal clocks (make dense22-timing); CI (.ci/run, empty HOME) passed on a clean clone of abddeb4 in 947 s beside the record run"
