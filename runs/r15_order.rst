@@ -248,4 +248,9 @@ Seen and not done
   ``test=partner`` keep the stream order. Each of the faults
   pairing_floor_unheld, pairing_wait_moves and pairing_idle_join_low is
   caught by one scenario shape only (``tb/README.rst``).
-* No clone ran ``make signoff`` for all releases in this run.
+* No clone ran ``make signoff`` for all releases in this run. A fresh
+  clone of commit 1cac0ee ran ``make dense22-signoff`` (THREADS=8) in
+  2,615 s: own checks passed, ``SIGNOFF PASS`` with 30 passed, faults 14
+  of 14, record 19 of 19, and the final DEF equal to 62c8c20f...
+  (``runs/r15_clone_report.txt``). CI passed on another clean clone of
+  1cac0ee in 998 s.

@@ -50,3 +50,4 @@ r15a,2026-12-25,uncommitted,finish,25.6,0,3554.3,8.8,12,0,,"release 2.2's first 
 r15b,2026-12-25,uncommitted,finish,26.6,0,3698.9,10.4,14,0,,"second rule (partners also join the oldest live context with their index down to 32 below the receive position): layout tool's final figures, detailed route 0 violations; replaced after a second review showed a waiting partner start placed again when the receive position jumped, and a join across an fe reset's receive idle"
 r15,2026-12-25,d3dbb16,signoff,23.7,0,3606.8,2.7,15,0,8925.5,"release 2.2: partner data placed by stream order (positions modulo 128, floors held while a start waits, join floor one past the receive position during idle), INFO.REV = 5; 51,565 cells, 70.4% at first placement; global route 15 edges one track over, detailed route 0 violations; clk_core insertion 272.4 ps, skew 22.0/19.8/21.1 ps; 39 spare groups (702 cells); own checks passed; a first --record run failed the design check alone on 15 bench runs (at most 12), and after the scenarios moved into the twelve the whole sign-off with --record gave SIGNOFF PASS, 29 passed, faults 14 of 14, mutants 30/30 and 20/20; final DEF 62c8c20f..."
 r15-release,2026-12-25,abddeb4,signoff,23.7,0,3606.8,2.7,15,0,8925.5,"release run (--release) of sic_dense22 on the r15 database: SIGNOFF PASS, 30 passed, record 19 of 19, goals 4 of 4, faults 14 of 14, nothing open; views in build/views_dense22, 72 abstract comparisons within 0.71 ps, LEF check passed; placed setup +8.1 ps with ideal clocks (make dense22-timing); CI (.ci/run, empty HOME) passed on a clean clone of abddeb4 in 947 s beside the record run"
+r15-clone,2026-12-26,1cac0ee,signoff,23.7,0,3606.8,2.7,15,0,8925.5,"fresh clone of 1cac0ee, no build, make dense22-signoff THREADS=8 in 2,615 s: own checks passed, SIGNOFF PASS sic_dense22 30 passed, record 19 of 19, faults 14 of 14, final DEF 62c8c20f... as released; CI on another clean clone of 1cac0ee passed in 998 s"
