@@ -3,16 +3,18 @@ Interface
 
 This document says what is seen at the canceller's ports and registers.
 The arithmetic and the symbol handling that produce it are in
-:doc:`specification`. It covers releases 1.0 to 1.4, 2.0 and 2.1, which
+:doc:`specification`. It covers releases 1.0 to 1.4 and 2.0 to 2.2, which
 have the same ports. Release 1.1 adds the clipped-bin count CLIP_BINS to the
 register map and sets INFO.REV to 1. Release 1.2 is release 1.1 with
 clk_core at 1.2 GHz. Release 1.3 is release 1.1 with spare cells added to
 its layout, and it has release 1.1's function. Release 1.4 is release 1.3
 with CLIP_BINS stopping at 0xFFFF and INFO.REV at 2. Release 2.0 has
 release 1.4's function with INFO.REV at 3, laid out in a smaller outline,
-and release 2.1 is release 2.0 with its symbol pairing and reset
-synchronizers mended and INFO.REV at 4. The last four sections say what
-releases 1.2, 1.4, 2.0 and 2.1 change.
+release 2.1 is release 2.0 with its symbol pairing and reset
+synchronizers mended and INFO.REV at 4, and release 2.2 is release 2.1
+with partner data paired by its place in the stream order and INFO.REV at
+5. The last five sections say what releases 1.2, 1.4, 2.0, 2.1 and 2.2
+change.
 
 Ports
 -----
@@ -224,7 +226,8 @@ has ended.
      - RO
      - 0x51C0_RRLL
      - bits 7:0 LANES, bits 15:8 REV (0 in release 1.0, 1 in releases
-       1.1 to 1.3, 2 in release 1.4, 3 in release 2.0, 4 in release 2.1),
+       1.1 to 1.3, 2 in release 1.4, 3 in release 2.0, 4 in release 2.1,
+       5 in release 2.2),
        bits 31:16 0x51C0
    * - 0x02C
      - CLIP_BINS
@@ -320,16 +323,18 @@ Software reads INFO before it touches 0x02C. With REV = 0 (release 1.0),
 REV = 1 (releases 1.1, 1.2 and 1.3, which have the same function), a read
 of 0x02C returns the count, which wraps at 16 bits, and a write gets
 apb_pslverr and changes nothing, as for every read-only register. With
-REV = 2 (release 1.4), REV = 3 (release 2.0) or REV = 4 (release 2.1),
-0x02C is read and written the same way, and the count stops at 0xFFFF. At
-LANES = 6, for example, INFO reads 0x51C0_0006 in release 1.0, 0x51C0_0106
-in releases 1.1 to 1.3, 0x51C0_0206 in release 1.4, 0x51C0_0306 in release
-2.0 and 0x51C0_0406 in release 2.1. Software cannot tell releases 1.1,
-1.2 and 1.3 apart by their registers (see Release 1.2: the 1.2 GHz speed
-grade). Releases 1.4 and 2.0 behave the same at every port and register
-except INFO, so REV is the only way to tell them apart. Release 2.1
-differs from release 2.0 in its stream rules and reset timing as well
-(see Release 2.1: pairing and reset mend).
+REV = 2 (release 1.4), REV = 3 (release 2.0), REV = 4 (release 2.1) or
+REV = 5 (release 2.2), 0x02C is read and written the same way, and the
+count stops at 0xFFFF. At LANES = 6, for example, INFO reads 0x51C0_0006
+in release 1.0, 0x51C0_0106 in releases 1.1 to 1.3, 0x51C0_0206 in release
+1.4, 0x51C0_0306 in release 2.0, 0x51C0_0406 in release 2.1 and
+0x51C0_0506 in release 2.2. Software cannot tell releases 1.1, 1.2 and 1.3
+apart by their registers (see Release 1.2: the 1.2 GHz speed grade).
+Releases 1.4 and 2.0 behave the same at every port and register except
+INFO, so REV is the only way to tell them apart. Release 2.1 differs from
+release 2.0 in its stream rules and reset timing as well (see Release 2.1:
+pairing and reset mend), and release 2.2 differs from release 2.1 in how
+it pairs partner data (see Release 2.2: pairing by stream order).
 
 Requests that meet
 ------------------
@@ -520,8 +525,12 @@ The stream rules change in two places. The reasons are given in
   the next receive symbol starts, or 20,068 cycles after the context
   opened if that comes first. So the partners of a missing receive symbol
   are dropped about one receive line after it was due, and the symbols
-  behind them are paired as usual. Data that leads the receive stream
-  still waits for a context, also while ul_tready is held low.
+  behind them are paired as usual, while fewer than eight receive symbols
+  are missing in a row, no partner stream is eight or more symbols behind
+  and no receive index repeats the one before. Outside those cases partner
+  data can meet the receive symbol 16 indices later, and the partners of
+  a repeated index are dropped. Data that leads the receive stream still
+  waits for a context, also while ul_tready is held low.
 * While CTRL.EN is 0, the transmit DFE may lead the receive stream exactly
   as far as while it is 1: its tready falls while its next symbol finds no
   free ring slot (leakage) or no free buffer (reference). Its beats and the
