@@ -155,3 +155,4 @@ include flow/eco_sat.mk
 include flow/dense.mk
 include flow/dense21.mk
 include flow/dense22.mk
+include flow/dense23.mk

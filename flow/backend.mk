@@ -130,6 +130,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory dense-signoff || status=1; \
 	$(MAKE) --no-print-directory dense21-signoff || status=1; \
 	$(MAKE) --no-print-directory dense22-signoff || status=1; \
+	$(MAKE) --no-print-directory dense23-signoff || status=1; \
 	$(MAKE) --no-print-directory release-hashes || status=1; \
 	exit $$status
 

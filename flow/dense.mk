@@ -14,7 +14,8 @@ ifndef DENSE_NESTED
         dense-equiv dense-equiv-final dense-early dense-power-sources dense-pin-table dense-skew-schedule dense-handoff \
         dense-picture dense-integration-tables dense-signoff dense-signoff-timing
 
-# Releases 2.1 and 2.2 (flow/dense21.mk, flow/dense22.mk) run these targets
+# Releases 2.1, 2.2 and 2.3 (flow/dense21.mk, flow/dense22.mk,
+# flow/dense23.mk) run these targets
 # with their own build folders, patches, configurations and outputs given on
 # make's command line.
 DENSE_BUILD    := build/dense
@@ -202,8 +203,8 @@ dense-handoff: dense-work
 	cp $(DENSE_SCHEDULE) $(DENSE_VIEWS)/skew_schedule.csv
 
 # The routed layout with its spare groups marked (doc/layout_dense.png is
-# this target's output, doc/layout_dense21.png and doc/layout_dense22.png
-# those of releases 2.1 and 2.2)
+# this target's output, doc/layout_dense21.png, doc/layout_dense22.png and
+# doc/layout_dense23.png those of releases 2.1, 2.2 and 2.3)
 dense-picture: dense-work flow/picture.tcl scripts/thumbnail.py scripts/mark_spares.py
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(DENSE_SPARE)/final.def PICTURE_PNG=$(DENSE_SPARE)/final_full.ppm \
 	$(OPENROAD) flow/picture.tcl > $(DENSE_SPARE)/doc_picture.log 2>&1
