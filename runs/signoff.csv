@@ -101,6 +101,23 @@ sic_dense22,setup_slack_ns,0.023745
 sic_dense22,synth_cells,51556
 sic_dense22,timed_endpoints,44023
 sic_dense22,wire_length_um,420642
+sic_dense23,bench_latency_cycles,13516
+sic_dense23,bench_power_from_ns,20701
+sic_dense23,bench_power_to_ns,77315
+sic_dense23,bench_symbol_cycles,7964
+sic_dense23,cell_area_um2,9095.32
+sic_dense23,core_area_um2,32874
+sic_dense23,die_area_um2,33678.5
+sic_dense23,excepted_endpoints,486
+sic_dense23,exceptions,15
+sic_dense23,hold_slack_ns,0.010363
+sic_dense23,max_delays_ns,0.888889
+sic_dense23,period_ns,0.888889
+sic_dense23,power_mw,73.1865
+sic_dense23,setup_slack_ns,0.032884
+sic_dense23,synth_cells,52119
+sic_dense23,timed_endpoints,44358
+sic_dense23,wire_length_um,415957
 sic_sat,bench_latency_cycles,13516
 sic_sat,bench_power_from_ns,20701
 sic_sat,bench_power_to_ns,77315
