@@ -22,7 +22,10 @@ the smaller slot of the DFE SoC's next version, changes the floorplan, and
 a reading of its plan gave two more (DD1 and DD2). DD3 keeps a decision of
 that plan which needs no fix. Release 2.2, which pairs partner data by its
 place in the stream order, changes the sequencer's pairing rule, and two
-readings of its plan, the second of the revised rule, gave the SO rows. The table keeps each finding, what was done
+readings of its plan, the second of the revised rule, gave the SO rows.
+Release 2.3, which ends every symbol at its count, changes the framers and
+the sequencer again. The bench's runs on its first form and a reading of
+its RTL gave the FR rows. The table keeps each finding, what was done
 about it, and the test or run that covers it. Run r08 is the ECO's run,
 run r09 the grade's first layout, run r10 the grade's sign-off with the
 corrected bench, run r11 the spares' run, run r12 the metal-only fix, and
@@ -738,4 +741,93 @@ run r13 release 2.0's first placement.
      - None. The stale time is release 2.0's and counts from the
        context's opening.
      - not run
-
+   * - FR1
+     - The rest of a leakage symbol sent 40 beats too long, taken as a
+       symbol of its own, waited 15,556 cycles at its port for a context
+       while receive and earlier partner starts took the free slots, and
+       receive n+1 missed its leakage.
+     - high
+     - A partner symbol that may be a rest is taken and dropped from its
+       first beat. It keeps the place 16 later only if it ends at its
+       count, and gives the place back when it ends short.
+     - bench ``test=partner`` (leakage of 452 beats, reference of 270
+       beats ended by the next index, leakage of 612 beats while receive
+       symbols wait); the planted faults framing_rest_takes_context and
+       framing_rest_keeps_place
+   * - FR2
+     - The partners of n+3 to n+17 sent back to back after receive n+2,
+       with receive n+18 next, reach the core up to 14 below receive n+18.
+       Floors raised to 12 below the receive position place those of n+4
+       and n+5 16 too high, and later symbols leave cancelled with their
+       observations.
+     - high
+     - The sequencer keeps the last receive gap, and a partner floor
+       behind it is raised no higher than its first position.
+     - bench ``test=cut`` (receive n+2 without tlast, the partners
+       between sent); the planted fault framing_gap_unheld
+   * - FR3
+     - A partner symbol sent with twice its count or more, with tlast, is
+       at the port the same as a symbol without tlast followed by the one
+       16 later, so its stream is placed 16 ahead, and later symbols meet
+       other symbols' partners. Release 2.2 dropped it as one symbol.
+     - decision
+     - The limit for sources excludes a symbol sent with twice its count
+       or more, and the specification's release 2.3 section says what
+       happens to it.
+     - the reading's own runs of leakage symbols of 824 and 864 beats and
+       a reference symbol of 480; not in the bench
+   * - FR4
+     - A receive symbol of exactly 1,584 beats with tlast leaves its
+       second half on the uplink as a symbol of its own, and the partners
+       of the next receive symbols are dropped while the partner streams
+       pass the gap that it opened.
+     - decision
+     - As FR3: outside the limit, and described.
+     - the reading's own run; not in the bench
+   * - FR5
+     - A receive rest that followed a receive gap cleared that gap with
+       its own, so the partners of the skipped symbols still to come were
+       placed 16 too high, and later symbols left cancelled with other
+       symbols' observations.
+     - high
+     - A receive rest puts back the gap that was pending before it
+       started.
+     - bench ``test=cut`` (a receive symbol 8 beats too long after a gap
+       of 14 with its partners sent); the planted faults
+       framing_gap_cleared_by_rest and framing_gap_kept_after_rest
+   * - FR6
+     - The receive gap was never forgotten, and its 7-bit comparisons
+       read it as ahead again some 80 positions later, when a leakage
+       stream back from a gap of 21 was placed 16 too low and dropped for
+       ten symbols.
+     - medium
+     - The gap is forgotten once every partner stream has passed it.
+       Partner floors stay at least 32 below the receive position, so
+       this happens before the comparisons can wrap.
+     - the reading's own run of 120 symbols at the partner deadline's
+       cadence, which on the final RTL gives ERR_PARTNER 21 and
+       ERR_STALE 0; not in the bench, whose runs are too short for it
+   * - FR7
+     - With the leakage of n+2 sent without tlast and that of n+18 next,
+       receive n+18 leaves unchanged, although its leakage came whole.
+     - decision
+     - Kept. The leakage of n+18 cannot be told from a rest until its
+       last beat, and a rest must not wait for a context (FR1).
+     - bench ``test=partner`` (leakage of 6 without tlast, then 22)
+   * - FR8
+     - A receive symbol sent with too many beats counts twice in ERR_RX,
+       and the partner data already placed for the next one or two
+       receive symbols is dropped, so those leave unchanged. Release 2.2
+       lost only the long symbol.
+     - decision
+     - Kept, since the rest's start must reach the ring as its beats
+       come, and stated in the interface.
+     - bench ``test=cut`` (receive symbol of 832 beats) and
+       ``test=reset_lead`` (800 beats)
+   * - FR9
+     - A partner rest that ends after a receive idle gives back floors
+       saved before the idle, so the stream's next symbol could join a
+       context from before it.
+     - low
+     - The saved floors follow the idle's.
+     - not run

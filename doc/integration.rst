@@ -458,6 +458,46 @@ rules (``make dense22-integration-tables RUN=r15``).
 
 .. include:: integration_dense22_spares.rst
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with every symbol ended at its count of beats
+(:doc:`interface`, Release 2.3: symbols end at their count). INFO.REV
+reads 6 (0x51C0_0606 with LANES = 6). Registers, ports, port budgets and
+reset timing are release 2.2's, and so are the outline, pin places,
+keep-out, macro places, supply straps and feed points. The clock trees,
+their mean arrivals, the scan chains and the spare groups are new. Its
+views come from the layout of run r16 (``make dense23-handoff`` writes
+them into ``build/views_dense23``), and its figure tables are in
+``doc/integration_figures_dense23.rst`` (``make dense23-integration-tables
+RUN=r16``, from r16's sign-off).
+
+For the SoC, one thing changes besides INFO. The sources must keep the
+limit given under Stream rules in :doc:`interface`. Release 2.3 widens it
+for partner data of skipped receive symbols and narrows it for symbols
+sent with twice their count or more and for two pairs of partner symbols
+without tlast. Within it, a symbol sent without tlast costs itself and, on
+a partner stream, the symbol 16 later when that one comes right after it.
+
+.. include:: integration_figures_dense23.rst
+   :start-after: .. part ports
+   :end-before: .. end ports
+
+.. include:: integration_figures_dense23.rst
+   :start-after: .. part clocks
+   :end-before: .. end clocks
+
+.. include:: integration_figures_dense23.rst
+   :start-after: .. part power
+   :end-before: .. end power
+
+Release 2.3's scan chains are laid out anew: eight chains of 1,294 to
+1,295 flops with two lockup latches (chains 6 and 7), in the order of
+``build/dense23/scan_chains.tsv``. The spare groups follow release 1.3's
+rules (``make dense23-integration-tables RUN=r16``).
+
+.. include:: integration_dense23_spares.rst
+
 Outline and layers
 ------------------
 

@@ -3,7 +3,7 @@ Interface
 
 This document says what is seen at the canceller's ports and registers.
 The arithmetic and the symbol handling that produce it are in
-:doc:`specification`. It covers releases 1.0 to 1.4 and 2.0 to 2.2, which
+:doc:`specification`. It covers releases 1.0 to 1.4 and 2.0 to 2.3, which
 have the same ports. Release 1.1 adds the clipped-bin count CLIP_BINS to the
 register map and sets INFO.REV to 1. Release 1.2 is release 1.1 with
 clk_core at 1.2 GHz. Release 1.3 is release 1.1 with spare cells added to
@@ -11,10 +11,11 @@ its layout, and it has release 1.1's function. Release 1.4 is release 1.3
 with CLIP_BINS stopping at 0xFFFF and INFO.REV at 2. Release 2.0 has
 release 1.4's function with INFO.REV at 3, laid out in a smaller outline,
 release 2.1 is release 2.0 with its symbol pairing and reset
-synchronizers mended and INFO.REV at 4, and release 2.2 is release 2.1
-with partner data paired by its place in the stream order and INFO.REV at
-5. The last five sections say what releases 1.2, 1.4, 2.0, 2.1 and 2.2
-change.
+synchronizers mended and INFO.REV at 4. Release 2.2 is release 2.1 with
+partner data paired by its place in the stream order and INFO.REV at 5,
+and release 2.3 is release 2.2 with every symbol ended at its count and
+INFO.REV at 6. The last six sections say what releases 1.2, 1.4, 2.0, 2.1,
+2.2 and 2.3 change.
 
 Ports
 -----
@@ -110,16 +111,31 @@ reasons.
   symbols in the receive stream's order, and any symbol may be missing
   from any stream. Symbols leave in the order of their first receive
   beats.
-* Release 2.2 places every symbol in its stream's order by its index
+* In release 2.3 a symbol also ends at the last beat of its count (792
+  receive, 480 observation, 240 reference or 412 leakage beats), and the
+  next beat starts the stream's next symbol, whatever its index. A symbol
+  that follows one of its index that ended at its count without tlast, and
+  that ends short of its own count, is the rest of an over-long symbol. On
+  the receive stream it is dropped and counted in ERR_RX. A partner symbol
+  that follows one of its index that ended at its count without tlast is
+  taken and dropped, since it may be such a rest (Release 2.3: symbols end
+  at their count).
+* Releases 2.2 and 2.3 place every symbol in its stream's order by its index
   (Release 2.2: pairing by stream order). That is right while no receive
   symbol follows the one before it by more than 16 indices except across
   a receive idle, no partner symbol reaches the core more than 12 indices
   behind the last receive symbol that started unless its own receive
-  symbol is still in the block, and a partner symbol that follows the one
-  before it in its stream by more than 16 indices, or is its stream's
-  first after rst_core_n, rst_fe_n or a receive idle, reaches the core at
-  most 3 indices ahead of the last receive symbol that started and skips
-  no receive symbol with its index that is still in the block.
+  symbol is still in the block (in release 2.3, or was skipped by the last
+  receive gap and is at most 32 behind), and a partner symbol that follows
+  the one before it in its stream by more than 16 indices, or is its
+  stream's first after rst_core_n, rst_fe_n or a receive idle, reaches the
+  core at most 3 indices ahead of the last receive symbol that started and
+  skips no receive symbol with its index that is still in the block.
+  Release 2.3 also needs that no symbol is sent with twice its count of
+  beats or more, that no partner symbol without tlast is followed at once
+  by its stream's symbol 16 later when either of the two is short of its
+  count, and that no partner stream skips more than 16 indices while it is
+  still behind a receive gap.
 * The transmit DFE may lead the receive stream. Its tready falls while its
   next symbol finds no free ring slot (leakage) or no free buffer
   (reference). At the shortest symbol's cadence, a lead of one symbol is
@@ -227,7 +243,7 @@ has ended.
      - 0x51C0_RRLL
      - bits 7:0 LANES, bits 15:8 REV (0 in release 1.0, 1 in releases
        1.1 to 1.3, 2 in release 1.4, 3 in release 2.0, 4 in release 2.1,
-       5 in release 2.2),
+       5 in release 2.2, 6 in release 2.3),
        bits 31:16 0x51C0
    * - 0x02C
      - CLIP_BINS
@@ -323,18 +339,21 @@ Software reads INFO before it touches 0x02C. With REV = 0 (release 1.0),
 REV = 1 (releases 1.1, 1.2 and 1.3, which have the same function), a read
 of 0x02C returns the count, which wraps at 16 bits, and a write gets
 apb_pslverr and changes nothing, as for every read-only register. With
-REV = 2 (release 1.4), REV = 3 (release 2.0), REV = 4 (release 2.1) or
-REV = 5 (release 2.2), 0x02C is read and written the same way, and the
-count stops at 0xFFFF. At LANES = 6, for example, INFO reads 0x51C0_0006
-in release 1.0, 0x51C0_0106 in releases 1.1 to 1.3, 0x51C0_0206 in release
-1.4, 0x51C0_0306 in release 2.0, 0x51C0_0406 in release 2.1 and
-0x51C0_0506 in release 2.2. Software cannot tell releases 1.1, 1.2 and 1.3
-apart by their registers (see Release 1.2: the 1.2 GHz speed grade).
+REV = 2 (release 1.4), REV = 3 (release 2.0), REV = 4 (release 2.1),
+REV = 5 (release 2.2) or REV = 6 (release 2.3), 0x02C is read and written
+the same way, and the count stops at 0xFFFF. At LANES = 6, for example,
+INFO reads 0x51C0_0006 in release 1.0, 0x51C0_0106 in releases 1.1 to 1.3,
+0x51C0_0206 in release 1.4, 0x51C0_0306 in release 2.0, 0x51C0_0406 in
+release 2.1, 0x51C0_0506 in release 2.2 and 0x51C0_0606 in release 2.3.
+Software cannot tell releases 1.1, 1.2 and 1.3 apart by their registers
+(see Release 1.2: the 1.2 GHz speed grade).
 Releases 1.4 and 2.0 behave the same at every port and register except
 INFO, so REV is the only way to tell them apart. Release 2.1 differs from
 release 2.0 in its stream rules and reset timing as well (see Release 2.1:
-pairing and reset mend), and release 2.2 differs from release 2.1 in how
-it pairs partner data (see Release 2.2: pairing by stream order).
+pairing and reset mend), release 2.2 differs from release 2.1 in how it
+pairs partner data (see Release 2.2: pairing by stream order), and release
+2.3 differs from release 2.2 in where a symbol ends (see Release 2.3:
+symbols end at their count).
 
 Requests that meet
 ------------------
@@ -592,3 +611,46 @@ rule. Release 2.2 places it 16 indices later than its own, and the later
 symbols of that stream stay 16 too late. They are dropped, go stale or
 meet the receive symbol 16 indices after their own, until the receive
 stream is idle or the core is reset.
+
+Release 2.2 still frames a symbol sent without tlast together with the
+next symbol of its stream when that one has the same index, which it
+meets when the fifteen symbols between are missing. The limit does not
+exclude this input. The two are dropped or left unchanged as one symbol
+of the wrong count, and that stream's later symbols are placed 16 too
+low, so they meet other symbols' partners until the receive stream is
+idle or the core is reset. Release 2.3 mends this.
+
+Release 2.3: symbols end at their count
+---------------------------------------
+
+Release 2.3 is release 2.2 with every symbol ended at its count of beats,
+for the SoC's slot of release 2.0. Everything above that holds for release
+2.2 holds for release 2.3, except what this section says. INFO.REV reads
+6, so INFO reads 0x51C0_06LL (0x51C0_0606 at LANES = 6). No register is
+added or moved, and the ports, pins, outline, budgets and reset timing are
+release 2.2's.
+
+A symbol ends at its tlast or at the last beat of its count, as given
+under Stream rules, and the reasons are in :doc:`specification` (Release
+2.3: symbols end at their count). Within the limit given there:
+
+* A receive symbol sent without tlast is dropped, and the next receive
+  symbol pairs as usual, also when it has the same index. With receive
+  n+2 sent without tlast and receive n+18 next, n+2 is dropped and n+18 is
+  cancelled with its own partners.
+* A partner symbol sent without tlast leaves its receive symbol unchanged.
+  A partner symbol that comes right after it with the same index is
+  dropped, so its receive symbol leaves unchanged with ERR_PARTNER too,
+  and every later symbol of the stream pairs as usual. With the leakage of
+  n+2 sent without tlast and the leakage of n+18 next, receive n+2 and
+  n+18 leave unchanged.
+* A receive symbol sent with too many beats counts twice in ERR_RX.
+  Partner data that reached the core for the next receive symbols before
+  its extra beats ended is dropped and counted in ERR_STALE, and those
+  symbols leave unchanged. A partner symbol sent with too many beats
+  leaves only its own receive symbol unchanged.
+* Partner data of receive symbols skipped by a receive gap is dropped and
+  counted in ERR_STALE also when it reaches the core up to 32 indices
+  behind the receive symbol after the gap.
+
+Out-of-order partner data is placed as in release 2.2.

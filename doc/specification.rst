@@ -205,7 +205,9 @@ and obs, when the reset of the two-clock FIFO reaches clk_core). It is
 complete when it ends by tlast on exactly its count of beats. Otherwise it
 has the wrong count: beats past the count are taken and dropped until the
 symbol ends, and a beat with a new index starts the next symbol from a
-count of zero. A partial symbol is never joined to the next one.
+count of zero. A partial symbol is never joined to the next one. Release
+2.3 ends a symbol at its count as well (Release 2.3: symbols end at their
+count).
 
 Pairing
 -------
@@ -2579,12 +2581,17 @@ the one before it is taken as the one 16 later. A partner symbol more than
 count, or passed through while CTRL.EN is 0) is placed 16 too high, and a
 symbol after a gap longer than the rule allows is placed 16 too low.
 Either can then meet another symbol's context, as in release 2.1, and the
-later symbols of its stream stay 16 off. A receive symbol without tlast
-that is followed by one with its index is framed as one symbol with it,
-which places the receive stream 16 too low. Data sent out of the stream
+later symbols of its stream stay 16 off. Data sent out of the stream
 order is placed 16 indices later than its own. In each case the stream
 stays 16 off until the receive stream is idle or the core is reset, when
 the floors are set again.
+
+One input within the limit also goes wrong in release 2.2. A symbol sent
+without tlast runs on into the next symbol of its stream when that one has
+the same index, which it has when the fifteen between are missing, and
+the two are framed as one symbol of the wrong count. That stream then has
+one start fewer than the others and stays 16 off in the same way. Release
+2.3 mends this (Release 2.3: symbols end at their count).
 
 Build and checks
 ~~~~~~~~~~~~~~~~
@@ -2668,3 +2675,215 @@ symbol left cancelled except the first after the gap, whose observation
 came after its partner deadline behind the nine dropped observations, and
 ERR_STALE read 27. With the same nine missing from every stream, all 21
 symbols left cancelled.
+
+Release 2.3: symbols end at their count
+---------------------------------------
+
+Release 2.3 is release 2.2 with every symbol ended at its count of beats,
+so that a symbol sent without tlast no longer takes the next symbol of its
+index with it. INFO.REV reads 6. The change is one patch to the RTL and
+the bench, ``eco/symbol_count.patch``, which make applies after release
+2.2's five patches to a copy in ``build/dense23/src``. The layout is new,
+made by release 2.0's floorplan scripts and settings with release 2.1's
+constraints, and the limits are release 2.0's. Release 2.2 is unchanged,
+and everything that this section does not name is as in release 2.2. What
+software and the SoC see is given in :doc:`interface` (Release 2.3:
+symbols end at their count).
+
+Where a symbol ends
+~~~~~~~~~~~~~~~~~~~
+
+Up to release 2.2 a beat with the open symbol's index always continues
+that symbol. A symbol sent without tlast therefore runs on into the next
+symbol of its stream when that one has the same index, which is the one
+16 later when the fifteen between are missing. The two are framed as one
+symbol of the wrong count, the stream has one start fewer than the others,
+and its later symbols are placed 16 too low, where they meet other
+symbols' contexts until the receive stream goes idle or the core is reset.
+
+In release 2.3 a symbol also ends at the last beat of its count (792
+receive, 480 observation, 240 reference or 412 leakage beats), and the
+next beat starts the stream's next symbol, whatever its index. A symbol
+without tlast on that beat has the wrong count. With receive n+2 sent
+without tlast and receive n+18 right after it, for example, n+2 is
+dropped and counted in ERR_RX, and n+18 starts at its own first beat, is
+placed 16 above n+2 and pairs with its own partners.
+
+A symbol that starts right after one of its index that ended at its count
+without tlast is either the symbol 16 later or the rest of a symbol sent
+with too many beats. The sequencer can tell the two apart only at the end:
+the symbol 16 later ends at its own count, and a rest ends short of it, at
+its tlast or at a change of index.
+
+* On the receive stream such a symbol is taken like any other and placed
+  16 above the one before, since its beats must reach the ring as they
+  come. A rest is dropped with the wrong count, so an over-long receive
+  symbol counts twice in ERR_RX. The rest's start has passed the contexts
+  below it, so partner data already placed for the next receive symbols is
+  dropped and counted in ERR_STALE, and those symbols leave unchanged.
+  Pairing is right again from the first receive symbol whose partners
+  reach the core after the rest has ended.
+* On a partner stream such a symbol is taken and dropped from its first
+  beat, and not counted. If it ends at its count it keeps the place 16
+  later, so its receive symbol leaves unchanged with ERR_PARTNER and the
+  stream's next symbol pairs as usual. If it ends short, the stream's
+  floors return to where they were before it started, so an over-long
+  partner symbol costs only its own receive symbol.
+
+A partner symbol of this kind is kept out of the ring because a rest that
+waited for a context would hold up its stream while the receive stream and
+the partners ahead of it take the free slots first, and the next symbol's
+partner behind it could miss its deadline. Dropping it costs the symbol 16
+later its partner when that symbol is not a rest, as with the leakage of
+n+18 after the leakage of n+2 sent without tlast.
+
+Receive gaps
+~~~~~~~~~~~~
+
+A receive start that skips positions, because receive symbols are missing
+or because it is the one 16 later, leaves the partner data of the skipped
+symbols still to come. Release 2.2 raises the partner floors to 12 below
+the new receive position at once, so such data that reaches the core 13
+or more below it is placed 16 too high, where it meets a later symbol's
+context. With the partners of n+3 to n+17 sent back to back after receive
+n+2, for example, those of n+4 reach the core 14 below receive n+18.
+
+Release 2.3 keeps the last receive gap. Until a partner stream's floor
+has passed the gap, the floor is raised no higher than the gap's first
+position and no lower than the join floor, 32 below the receive position,
+so that data is placed by its stream's own order and dropped. A gap opened
+while an earlier one is still pending reaches down to the earlier one's
+first position. The gap is forgotten once every partner stream has passed
+it, which the bound of 32 brings about before the positions compared can
+wrap. The first receive start after a receive idle opens no gap, since the
+idle has set the floors. A receive rest skipped nothing, so it puts back
+the gap that was pending before it started.
+
+Outside the limit
+~~~~~~~~~~~~~~~~~
+
+Release 2.3 needs the limit that the interface gives under Stream rules.
+Inputs outside it that release 2.2 handled well:
+
+* A symbol sent with twice its count of beats or more. At the port it is
+  the same as a symbol sent without tlast followed by the one 16 later, so
+  release 2.3 takes it as two. On the receive stream the second part
+  leaves as a symbol of its own when it has exactly the count and tlast,
+  and otherwise as a rest, and the partner data of the receive symbols
+  after it is dropped until every partner stream has passed the gap that
+  it opened. On a partner stream its second part keeps the
+  place 16 later, that stream stays 16 ahead, and its later symbols can
+  meet other symbols' receive symbols until the receive stream is idle or
+  the core is reset.
+* A partner symbol sent without tlast and short of its count, followed at
+  once by the symbol 16 later, or sent without tlast and followed at once
+  by a symbol 16 later that is itself short. Either pair looks like a
+  symbol with too many beats followed by the next one, so the stream gives
+  back the place 16 later and stays 16 too low.
+* A partner stream that skips more than 16 symbols while it is still
+  behind a receive gap. Its symbols are placed 16 too low and dropped
+  until it has passed the gap.
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+``flow/dense23.mk`` runs each of release 2.0's targets as
+``dense23-NAME`` on release 2.3's build folder (``build/dense23``),
+patches, configuration and outputs, with release 2.1's constraints
+(``constraints/dense21``), so no file that releases 2.0 to 2.2 read
+changes. ``make dense23-checks`` runs release 2.0's own checks on release
+2.3's database and the reset edge simulation.
+
+The bench keeps its twelve runs. ``test=cut`` gains a receive symbol sent
+without tlast and followed by the one 16 later, alone and with the
+partners of the fifteen between sent back to back, a receive symbol sent
+40 beats too long, and a receive symbol sent 8 beats too long after a
+receive gap whose partners are still coming. ``test=partner`` gains a
+leakage symbol sent without tlast and followed by the one 16 later, a
+leakage symbol sent 40 beats too long, a reference symbol sent 30 beats
+too long and ended by the next index, and a leakage symbol sent 200 beats
+too long while the receive symbols after it wait for their leakage.
+``test=reset_lead`` now counts its 800-beat receive symbol twice in
+ERR_RX. The scenarios without tlast, the receive symbols sent too long and
+the rest after a gap fail on release 2.2. The partner symbols sent too
+long pass on it and guard the rules for rests. ``tb/README.rst`` gives
+each scenario's checks and results.
+
+Release 2.3 has its own sign-off configuration
+(``signoff/sic_dense23.toml``). It includes release 2.0's limits and feed
+points, keeps release 2.1's modes, constraints, macros and crossings, and
+reads release 2.3's patched copy and its synthesis. It plants the faults
+below, and each must make its check fail.
+
+.. list-table:: Planted faults of release 2.3
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Fault
+     - What it changes
+     - Check that must fail
+   * - dense23_rev_five
+     - INFO.REV is left at 5 in the patched copy.
+     - bench
+   * - framing_tlast_only
+     - A symbol ends only at tlast, a change of index or a cut, as in
+       release 2.2.
+     - bench
+   * - framing_rest_keeps_place
+     - The rest of an over-long symbol keeps its place in the stream
+       order.
+     - bench
+   * - framing_rest_takes_context
+     - A partner symbol that may be a rest joins or opens a context like
+       any other.
+     - bench
+   * - framing_gap_unheld
+     - Partner floors are raised with the receive position across a
+       receive gap, as in release 2.2.
+     - bench
+   * - framing_gap_kept_after_rest
+     - A receive rest keeps the receive gap that it opened.
+     - bench
+   * - framing_gap_cleared_by_rest
+     - A receive rest clears every receive gap, also one pending before
+       it.
+     - bench
+   * - pairing_window_only, pairing_floor_unheld, pairing_join_exact,
+       pairing_idle_join_low, pairing_passed_waits, dense23_disabled_drop
+     - Release 2.2's pairing faults, on release 2.3's copy.
+     - bench
+   * - dense23_reset_assert_at_once
+     - The reset synchronizers assert at once, as in release 2.0.
+     - reset edge simulation
+   * - dense23_keepout_shrunk, dense23_pins_swapped,
+       dense23_bank2_flipped, dense23_window_far,
+       dense23_spare_group_removed
+     - Release 2.0's floorplan, ring reach and spare faults, on release
+       2.3's layout.
+     - floorplan check, ring read reach, spare report
+
+Release 2.2's fault of a waiting partner start placed again is left out.
+The receive gap keeps a raised floor below every waiting start's place,
+so that fault changes nothing that a run can see.
+
+Results
+~~~~~~~
+
+Run r16 routed release 2.3 with no violation and signed it off
+(``runs/r16_count.rst``). At SS the setup slack is +32.9 ps in func and
++3,656 ps in shift. The hold slack is +10.4 ps at worst, in both modes at
+FF on a scan input in the convolution array. The clk_core tree reaches its
+registers in 272.8 ps at SS with 23.0 ps of skew, and the scheduled
+offsets are at most 61.8 ps and within 4.4 ps of plan. Synthesis gave
+52,128 cells, 563 more than release 2.2, for the counts, rests and receive
+gap. The workload power is 73.2 mW and the static drop 2.06% on VDD and
+1.48% on VSS. The spare stage placed 39 groups (702 cells). The bench's
+cycle figures are release 2.0's (7,964 symbol cycles, 13,516 latency
+cycles). With receive n+2 sent without tlast and receive n+18 next, n+2
+was dropped and n+18 and every later symbol left cancelled. With the
+partners of n+3 to n+17 sent back to back as well, they reached the core
+up to 14 below receive n+18 and were dropped, ERR_STALE read 47, and
+every symbol from n+20 on left cancelled, the two before it leaving
+unchanged because their observations came behind the fifteen dropped
+ones. With the leakage of n+2 sent without tlast and that of n+18 next,
+n+2 to n+18 left unchanged and every later symbol cancelled.

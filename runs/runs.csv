@@ -51,3 +51,7 @@ r15b,2026-12-25,uncommitted,finish,26.6,0,3698.9,10.4,14,0,,"second rule (partne
 r15,2026-12-25,d3dbb16,signoff,23.7,0,3606.8,2.7,15,0,8925.5,"release 2.2: partner data placed by stream order (positions modulo 128, floors held while a start waits, join floor one past the receive position during idle), INFO.REV = 5; 51,565 cells, 70.4% at first placement; global route 15 edges one track over, detailed route 0 violations; clk_core insertion 272.4 ps, skew 22.0/19.8/21.1 ps; 39 spare groups (702 cells); own checks passed; a first --record run failed the design check alone on 15 bench runs (at most 12), and after the scenarios moved into the twelve the whole sign-off with --record gave SIGNOFF PASS, 29 passed, faults 14 of 14, mutants 30/30 and 20/20; final DEF 62c8c20f..."
 r15-release,2026-12-25,abddeb4,signoff,23.7,0,3606.8,2.7,15,0,8925.5,"release run (--release) of sic_dense22 on the r15 database: SIGNOFF PASS, 30 passed, record 19 of 19, goals 4 of 4, faults 14 of 14, nothing open; views in build/views_dense22, 72 abstract comparisons within 0.71 ps, LEF check passed; placed setup +8.1 ps with ideal clocks (make dense22-timing); CI (.ci/run, empty HOME) passed on a clean clone of abddeb4 in 947 s beside the record run"
 r15-clone,2026-12-26,1cac0ee,signoff,23.7,0,3606.8,2.7,15,0,8925.5,"fresh clone of 1cac0ee, no build, make dense22-signoff THREADS=8 in 2,615 s: own checks passed, SIGNOFF PASS sic_dense22 30 passed, record 19 of 19, faults 14 of 14, final DEF 62c8c20f... as released; CI on another clean clone of 1cac0ee passed in 998 s"
+r16a,2026-12-26,uncommitted,finish,19.3,0,3501.1,10.3,18,0,,"release 2.3's first form (symbols ended at their count, a partner rest giving back its place and closing a context that only it had opened, a receive symbol decided at once when its partner stream had passed it) laid out in release 2.0's floorplan: layout tool's final figures, 51,776 cells, detailed route 0 violations; replaced after the bench showed a partner rest waiting 15,556 cycles for a context and partners of skipped receive symbols placed 16 too high"
+r16b,2026-12-26,uncommitted,finish,16.1,0,3658.3,7.3,,0,,"second form (a partner symbol that may be a rest dropped, the last receive gap kept): layout tool's final figures, 52,132 cells, detailed route 0 violations; replaced after a reading of the RTL showed a receive rest clearing a pending gap, a gap never forgotten, and saved floors given back after a receive idle"
+r16,2026-12-26,1736611,signoff,32.9,0,3656.1,10.4,10,0,9095.3,"release 2.3: every symbol ended at its count, a partner symbol that may be a rest dropped and its place given back when it ends short, the last receive gap kept and put back after a receive rest, INFO.REV = 6; 52,128 cells, 70.7% at first placement; global route 10 edges one track over, detailed route 0 violations; clk_core insertion 272.8 ps, skew 23.0/17.0/16.2 ps; 39 spare groups (702 cells); own checks passed; sign-off with --record SIGNOFF PASS, 29 passed, faults 19 of 19, mutants 29/30 (survivor 28 in the gap's comparison with the join floor) and 20/20, coverage 99.7%/98.8%"
+r16-release,2026-12-26,b45e5f4,signoff,32.9,0,3656.1,10.4,10,0,9095.3,"release run (--release) of sic_dense23 on the r16 database: SIGNOFF PASS, 30 passed, record 19 of 19, goals 4 of 4, faults 19 of 19, nothing open; views in build/views_dense23, 72 abstract comparisons within 0.71 ps, LEF check passed; placed setup +5.2 ps with ideal clocks (make dense23-timing); CI (.ci/run, empty HOME) passed on a clean clone of b45e5f4 in 1,364 s beside the release run"
