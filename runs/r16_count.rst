@@ -196,6 +196,14 @@ routed block agree within 0.71 ps, and the LEF check passed (224.748 x
 passed on a clean clone of commit b45e5f4 in 1,364 s, beside the release
 run.
 
+A fresh clone of commit 6487acf, with no build, ran ``make
+dense23-signoff`` (THREADS=8) in 3,569 s: the own checks passed, the
+sign-off ended ``SIGNOFF PASS`` with 29 passed, faults 19 of 19 and
+record 19 of 19, and the final DEF equals 9c5bd0c6...
+(``runs/r16_clone_report.txt``). Its lock check was not applicable, since
+the clone stood outside the project's folder, where the locked limits are
+not found.
+
 Before and after
 ----------------
 

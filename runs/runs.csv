@@ -55,3 +55,4 @@ r16a,2026-12-26,uncommitted,finish,19.3,0,3501.1,10.3,18,0,,"release 2.3's first
 r16b,2026-12-26,uncommitted,finish,16.1,0,3658.3,7.3,,0,,"second form (a partner symbol that may be a rest dropped, the last receive gap kept): layout tool's final figures, 52,132 cells, detailed route 0 violations; replaced after a reading of the RTL showed a receive rest clearing a pending gap, a gap never forgotten, and saved floors given back after a receive idle"
 r16,2026-12-26,1736611,signoff,32.9,0,3656.1,10.4,10,0,9095.3,"release 2.3: every symbol ended at its count, a partner symbol that may be a rest dropped and its place given back when it ends short, the last receive gap kept and put back after a receive rest, INFO.REV = 6; 52,128 cells, 70.7% at first placement; global route 10 edges one track over, detailed route 0 violations; clk_core insertion 272.8 ps, skew 23.0/17.0/16.2 ps; 39 spare groups (702 cells); own checks passed; sign-off with --record SIGNOFF PASS, 29 passed, faults 19 of 19, mutants 29/30 (survivor 28 in the gap's comparison with the join floor) and 20/20, coverage 99.7%/98.8%"
 r16-release,2026-12-26,b45e5f4,signoff,32.9,0,3656.1,10.4,10,0,9095.3,"release run (--release) of sic_dense23 on the r16 database: SIGNOFF PASS, 30 passed, record 19 of 19, goals 4 of 4, faults 19 of 19, nothing open; views in build/views_dense23, 72 abstract comparisons within 0.71 ps, LEF check passed; placed setup +5.2 ps with ideal clocks (make dense23-timing); CI (.ci/run, empty HOME) passed on a clean clone of b45e5f4 in 1,364 s beside the release run"
+r16-clone,2026-12-26,6487acf,signoff,32.9,0,3656.1,10.4,10,0,9095.3,"fresh clone of 6487acf, no build, make dense23-signoff THREADS=8 in 3,569 s: own checks passed, SIGNOFF PASS sic_dense23 29 passed (lock not applicable outside the project's folder), record 19 of 19, faults 19 of 19, final DEF 9c5bd0c6... as released"
